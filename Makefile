@@ -38,6 +38,7 @@ sdc_of = constraints/$(1).sdc
 netlist_of = $(FLOW_DIR)/$(1)/1_2_yosys.v
 
 COMMON_TCL := flow/scripts/setup.tcl flow/scripts/supply_check.tcl
+PLACE_TCL := flow/scripts/place.tcl flow/scripts/scan_stitch.tcl
 
 # Run one openroad script on a level: $(call openroad_run,LEVEL,SCRIPT,LOG[,VARIABLES])
 export FLOW_HOME FLOW_THREADS FLOW_DIR DONT_USE_CELLS SLICE_VIEWS
@@ -102,8 +103,8 @@ scan-slice: pdn-slice
 	  $(call openroad_run,cqi_slice,flow/scripts/scan_swap.tcl,3_scan)
 
 place-slice: scan-slice
-	$(STAGE) $(SLICE_DIR)/4_place.stamp -o $(SLICE_DIR)/4_place.odb \
-	  $(SLICE_DIR)/3_scan.odb $(call sdc_of,cqi_slice) flow/scripts/place.tcl $(COMMON_TCL) -- \
+	$(STAGE) $(SLICE_DIR)/4_place.stamp -o $(SLICE_DIR)/4_place.odb -o $(SLICE_DIR)/scan_chains.tsv \
+	  $(SLICE_DIR)/3_scan.odb $(call sdc_of,cqi_slice) $(PLACE_TCL) $(COMMON_TCL) -- \
 	  $(call openroad_run,cqi_slice,flow/scripts/place.tcl,4_place,PLACE_DENSITY=0.65)
 
 # Report placed timing at the slow corner
@@ -156,9 +157,9 @@ scan-top: pdn-top
 	  $(call openroad_run,cqi_top,flow/scripts/scan_swap.tcl,3_scan)
 
 place-top: scan-top
-	$(STAGE) $(TOP_DIR)/4_place.stamp -o $(TOP_DIR)/4_place.odb \
+	$(STAGE) $(TOP_DIR)/4_place.stamp -o $(TOP_DIR)/4_place.odb -o $(TOP_DIR)/scan_chains.tsv \
 	  $(TOP_DIR)/3_scan.odb $(SLICE_VIEWS)/cqi_slice_slow.lib $(call sdc_of,cqi_top) \
-	  flow/scripts/place.tcl $(COMMON_TCL) -- \
+	  $(PLACE_TCL) $(wildcard flow/cqi_top/global_place.tcl) $(COMMON_TCL) -- \
 	  $(call openroad_run,cqi_top,flow/scripts/place.tcl,4_place,PLACE_DENSITY=0.65 PLACE_MAX_DISPLACEMENT='100 60')
 
 timing-top: place-top
@@ -241,15 +242,17 @@ TOP_ROUTE_INPUTS = $(SLICE_VIEWS)/cqi_slice_slow.lib $(SLICE_VIEWS)/cqi_slice_fa
   $(call sdc_of,cqi_top) $(TOP_FLOW_SDC)
 
 .PHONY: cts-top route-top gds-top
+# The top's tree and routing scripts are its own: the tree step delays the slices' clock pins to
+# the top's registers, and repair keeps the broadcast repeaters of the placement stage.
 cts-top: place-top
 	$(STAGE) $(TOP_DIR)/5_cts.stamp -o $(TOP_DIR)/5_cts.odb \
-	  $(TOP_DIR)/4_place.odb $(TOP_ROUTE_INPUTS) flow/scripts/cts.tcl $(ROUTE_TCL) -- \
-	  $(call openroad_run,cqi_top,flow/scripts/cts.tcl,5_cts,SDC_FILE=$(TOP_FLOW_SDC))
+	  $(TOP_DIR)/4_place.odb $(TOP_ROUTE_INPUTS) flow/cqi_top/cts.tcl $(ROUTE_TCL) -- \
+	  $(call openroad_run,cqi_top,flow/cqi_top/cts.tcl,5_cts,SDC_FILE=$(TOP_FLOW_SDC))
 
 route-top: cts-top
 	$(STAGE) $(TOP_DIR)/5_route.stamp -o $(TOP_DIR)/5_route.odb \
-	  $(TOP_DIR)/5_cts.odb $(TOP_ROUTE_INPUTS) flow/scripts/route.tcl $(ROUTE_TCL) -- \
-	  $(call openroad_run,cqi_top,flow/scripts/route.tcl,5_route,SDC_FILE=$(TOP_FLOW_SDC))
+	  $(TOP_DIR)/5_cts.odb $(TOP_ROUTE_INPUTS) flow/cqi_top/route.tcl $(ROUTE_TCL) -- \
+	  $(call openroad_run,cqi_top,flow/cqi_top/route.tcl,5_route,SDC_FILE=$(TOP_FLOW_SDC))
 
 gds-top: route-top
 	$(STAGE) $(TOP_DIR)/6_final.stamp -o $(TOP_DIR)/6_final.odb -o $(TOP_DIR)/6_final.def \
@@ -328,3 +331,9 @@ reset-xcheck:
 test-own-checks:
 	tests/check_targets_rejects.sh
 	tests/reset_xcheck_rejects.sh
+
+# =============================================================================
+# Further targets, one file per area
+# =============================================================================
+
+include $(sort $(wildcard mk/*.mk))

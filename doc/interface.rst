@@ -356,6 +356,6 @@ request is at the slice's pins.
      - pulses once for each sweep result, in the cycle after its last write
    * - ``scan_clk``, ``scan_enable``, ``scan_mode``, ``scan_in[5:0]``, ``scan_out[5:0]``
      - in, out
-     - test; ``scan_out`` is low until the chains are stitched
+     - test; the RTL ties ``scan_out`` low, and the netlist after placement drives it from the chains
 
 Each slice port has a driving cell of ``BUFx2_ASAP7_75t_R`` and a load of 2 fF for timing.

@@ -447,6 +447,18 @@ tester must hold ``core_clk``, ``fab_clk`` and all four shift clocks low from be
 changes until it has settled at every mux. Some shift phase is high at every instant of a free-running
 shift, so the shift clocks must be stopped for the change, not only the functional clocks.
 
+The chains are stitched by location after global placement. Each level's scan flops are split by
+x into six strips of equal count, and each strip becomes the chain of the ``scan_in`` pin nearest to
+it, ordered from that pin to the nearest flop left at each step. The kit's scan flop
+(``SDFHx1`` to ``SDFHx3``) has only an inverting output, so every stage inverts and a chain of odd
+length returns its input inverted. Within a chain, the flops of one clock root (the clock mux that
+drives them) come before those of the next, and a lockup latch (``DLLx1_ASAP7_75t_R``, clocked by
+the stage before it) stands at each change. In a slice every flop hangs below ``u_clock_mux``, so
+its chains need no lockup. In the top the chains that reach both ``u_core_clock_mux`` and
+``u_fab_clock_mux`` registers take one lockup each. A chain never ends on the first stage of a
+synchronizer. The placement stage writes each level's chains, stage by stage, to
+``scan_chains.tsv`` beside its database, and that file is part of the hand-off.
+
 Floorplan
 ---------
 

@@ -10,9 +10,6 @@ read_sdc $::env(SDC_FILE)
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 
-# Buffer every port
-buffer_ports
-
 # Spread the cells, driven by timing, a little above the uniform density
 # Routability driving is left to the slice. At the top the slices block M1 to M6 over four
 # fifths of the die, the congestion estimate overflows there whatever the cells do, and the
@@ -21,6 +18,18 @@ set uniform [gpl::get_global_placement_uniform_density -pad_left 1 -pad_right 1]
 set density [expr {max($::env(PLACE_DENSITY), $uniform + 0.05)}]
 set drivers [expr {$level eq "cqi_slice" ? {-timing_driven -routability_driven} : {-timing_driven}}]
 global_placement {*}$drivers -density $density -pad_left 1 -pad_right 1
+
+# Stitch the scan chains by location
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Run the level's own steps on the spread cells
+set hook flow/$level/global_place.tcl
+if {[file exists $hook]} {
+  source $hook
+}
+
+# Buffer every port, next to its pin
+buffer_ports
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout

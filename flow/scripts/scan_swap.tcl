@@ -13,14 +13,10 @@ if {$enable_term eq "NULL" || [$enable_term getNet] eq "NULL"} {
 }
 set enable_net [$enable_term getNet]
 
-# Tie scan inputs low until the chains are stitched
-set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
-set tie [odb::dbInst_create $block $tie_master scan_tie_low]
-set tie_net [odb::dbNet_create $block scan_tie_low]
-[$tie findITerm L] connect $tie_net
-
 # Swap each plain flop for the scan flop of the same drive and Vt
-# scan_replace crashes on ASAP7, so the swap rebuilds each instance under its own name.
+# scan_replace crashes on ASAP7, so the swap rebuilds each instance under its own name. SI is
+# left open until the chains are stitched after global placement, so that no tie net with
+# thousands of loads pulls the flops together in the placer.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
@@ -45,7 +41,6 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_inst findITerm SE] connect $enable_net
-  [$scan_inst findITerm SI] connect $tie_net
   incr swapped
 }
 puts "Swapped $swapped flops for scan flops"
