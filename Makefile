@@ -331,6 +331,7 @@ reset-xcheck:
 test-own-checks:
 	tests/check_targets_rejects.sh
 	tests/reset_xcheck_rejects.sh
+	tests/layout_checks_rejects.sh
 
 # =============================================================================
 # Further targets, one file per area

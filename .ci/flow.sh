@@ -41,6 +41,7 @@ done
 echo "== Slice floorplan and scan check"
 make --no-print-directory check-floorplan-slice || miss "slice floorplan check"
 make --no-print-directory test-check-floorplan || miss "floorplan check accepted a broken slice"
+make --no-print-directory check-chains CHAIN_STAGE=4_place CHAIN_LEVELS=cqi_slice || miss "slice scan chains"
 
 echo "== Early sign-off"
 signoff run signoff/cqi_slice.toml --early "$slice/4_place.odb" || miss "early sign-off of cqi_slice"

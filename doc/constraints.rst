@@ -229,6 +229,15 @@ Exceptions
    * - ``set_max_delay -ignore_clock_latency`` 2,500 ps from ``fab_rst_n`` to ``core_clk``
      - flow, func, capture
      - its bound counts from its 1,250 ps input delay
+   * - case analysis 1 on the clock-mux selects and the scan flops' ``SE`` pins instead of ``scan_enable``
+     - flat timing and clock tree check in shift
+     - OpenSTA passes no clock edge through an ICG whose ``SE`` is held at 1, so the clock gates' ``SE``
+       pins are left free and the gated registers stay timed
+   * - false path from ``scan_enable``
+     - the same
+     - ``scan_enable`` is static in shift and changes only while every clock is held low, and once
+       it is free its paths reach the clock gates' ``SE`` pins and the gating checks inferred at the
+       muxes
 
 No clock groups are set between ``fab_clk`` and ``core_clk``, so every crossing keeps a bound. The
 longest bound is 2,500 ps, which the top's configuration holds as ``max_delay_ns``.
@@ -260,6 +269,47 @@ synchronizers, and the held fields and the response as qualified data. ``fab_rst
 towards ``u_fab_ready_sync``, because an entry that also covered its ``fab_clk`` registers would make it
 an asynchronous input. The four shift phases are declared related, so that paths between them are
 left to timing.
+
+Clock trees
+-----------
+
+The clock trees are measured on each level's final database with its extracted parasitics, at the
+slow and fast corners and in each mode, by ``make check-clock-tree``. The measure is the clock arrival
+at every register's clock pin, taken midway between the early and the late arrival. This leaves out
+the 5% derates, which ``report_clock_skew`` counts as skew, about 30 ps on a 300 ps tree. SRAM clock
+pins are not counted. In shift the case analysis moves from ``scan_enable`` to the clock-mux selects
+and the scan flops, as in the exceptions above, because otherwise no clock reaches a gated register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - reason
+   * - spread of one clock's arrivals over one level's registers
+     - 94 ps (10% of the ``core_clk`` period), every clock and mode
+     - Paths inside a level are timed with their own arrivals. The port budgets, however, count
+       from the mean arrival, and sign-off allows a port register 5% of the period (47 ps) from
+       it. A spread of twice that keeps every register within that window of the mean, so any
+       register can serve as a port register. The shift and ``fab_clk`` trees share the buffers
+       behind the muxes and are held to the same figure.
+   * - offset of each slice copy's registers from the top's mean arrival
+     - 5% of the period: 47 ps for ``core_clk`` in func and capture, 250 ps for the shift phases
+     - A slice copy's registers see the top's arrival at its clock pin plus the slice's own
+       insertion delay. The top's tree must therefore reach each slice's clock pin earlier than
+       its own registers by that insertion delay, so that spine-to-slice paths keep the budgets
+       that each level was timed with. An offset shifts every boundary path of that copy as a
+       port register off the mean would, so it gets the same 5% window.
+   * - registers with a clock arrival
+     - every scan flop, every mode
+     - a register without a clock is untimed
+
+The figures of the shift phases are latencies, so the 1,250 ps between the phases is not counted as
+an offset. The offset needs both levels' final databases and the slice's final views, and the check
+fails while either level has none.
+
+Neither SDC limits the slew on clock paths (``set_max_transition -clock_path``), so the project has
+no clock slew check of its own. Clock slew is judged by sign-off, at 60 ps on the ASAP7 clock pins.
 
 Using the constraints in the flow
 ---------------------------------

@@ -22,3 +22,7 @@ top_clock_tree_routing,cqi_top,clock tree (hold at slow),-596.2,-18542.4,-147.0,
 top_clock_tree_routing,cqi_top,global route (before repair; hold at slow),-696.0,-102022.4,-142.7,grt 0,,,,5a7a4f9 + uncommitted flow
 top_clock_tree_routing,cqi_top,global route (setup repair; stopped in hold repair),-1071.2,-82365.1,,grt 0,,,,5a7a4f9 + uncommitted flow
 slice_placement_repair,cqi_slice,placement,5.1,0.0,11.2,,,7454.7,62925,f25bc65
+slice_scan_routing,cqi_slice,placement (chains stitched),-4.4,-9.5,7.9,,,7332.5,58260,afd0022
+slice_scan_routing,cqi_slice,clock tree (hold at fast),-0.8,-0.8,8.9,,,,,afd0022
+slice_scan_routing,cqi_slice,global route (hold at fast),-20.9,-68.5,1.9,grt 0,,,,afd0022
+slice_scan_routing,cqi_slice,detailed route and fill (extracted; hold at fast),3.6,0.0,-3.3,grt 0,0,7700.3,61958,afd0022

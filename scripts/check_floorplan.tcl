@@ -415,7 +415,7 @@ judge [expr {$scan_flops > 0 && $plain eq {}}] scan_swap \
   "$scan_flops scan flops, $lockups lockup latches, [llength $plain] plain flops or latches[expr {$plain eq {} ? {} : " ([lrange $plain 0 3])"}]"
 judge [expr {$bad_enable eq {} && $open_input eq {}}] scan_pins \
   "[llength $bad_enable] SE pins not on scan_enable, [llength $open_input] SI pins open"
-puts "NOTE chains                     not judged here until the chains are stitched"
+puts "NOTE chains                     judged by scripts/check_chains.tcl (make check-chains)"
 
 if {$misses > 0} {
   puts "check_floorplan: $misses items missed"

@@ -167,6 +167,41 @@ proc output_net {iterm name} {
   return $net
 }
 
+# Remove a net that nothing reads, with the buffers and ties that drive it
+# The RTL ties scan_out low through a buffer, and both would stay behind with the net, which
+# keeps the port's name and so gives the written netlist two drivers on scan_out.
+proc remove_unread {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    puts "Removed [$inst getName], which drove only a scan port's old net"
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_unread $input
+    }
+  }
+}
+
 # Stitch each chain from its scan_in port to its scan_out port
 set table [open $level_dir/scan_chains.tsv w]
 puts $table "chain\tposition\tinstance\tmaster\tclock_root"
@@ -198,6 +233,9 @@ dict for {chain order} $chains {
       set box [$previous getBBox]
       $latch setLocation [$box xMin] [$box yMin]
       $latch setPlacementStatus PLACED
+
+      # Keep repair from resizing the latch, which the chain table names by its master
+      $latch setDoNotTouch 1
       puts $table "$chain\t$position\t[$latch getName]\tDLLx1_ASAP7_75t_R\t$previous_root"
       incr position
       incr lockups
@@ -220,15 +258,7 @@ dict for {chain order} $chains {
   set old [$port getNet]
   if {$old ne "NULL"} {
     $port disconnect
-    foreach iterm [$old getITerms] {
-      set tie [$iterm getInst]
-      if {[string match TIE* [[$tie getMaster] getName]] && [llength [$old getITerms]] == 1} {
-        odb::dbInst_destroy $tie
-      }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
+    remove_unread $old
   }
   $port connect $net
   puts [format "Chain %d: scan_in\[%d\] to scan_out\[%d\], %d flops" $chain $bit $bit [llength $order]]
