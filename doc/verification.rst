@@ -85,10 +85,118 @@ block as RTL (commit e79ab89 with the routed slice of 661b63e). Its first attemp
 time 0, because the top's assertions judged a random start state before any reset had acted; each
 module with assertions now arms them on its first reset.
 
+Power and IR drop
+-----------------
+
+``signoff`` measures power on the final netlist of a level with its extracted parasitics, at the
+typical corner (0.7 V), from the activity of a bench run, and solves the static drop of VDD and VSS
+at that power. The specification allows 3% of the supply at 1.25 times the power of each workload,
+which is 2.4% at the simulated power. The drops of the two levels add. The locked limits give the
+top 2.1% and each slice 0.3%, since the top carries the current of all eight slices from the bumps
+down through M9, M8 and M7 to the slices' M6 pins, while a slice spreads only its own current over
+its M5 and M6 straps.
+
+Each level's configuration has two variants, chosen with ``-D variant=`` (``make power-slice
+VARIANT=shift`` runs one of them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - bench run
+     - window
+     - SRAM power per macro
+   * - ``func``
+     - ``workload``
+     - ``load_start_ns`` to ``load_end_ns``, three jobs back to back
+     - 2.5 mW (``fakeram_256x128``), 1.0 mW (the other three)
+   * - ``shift``
+     - ``+test=shift``
+     - ``shift_start_ns`` to ``shift_end_ns``, 200 shift cycles
+     - 0.1 mW
+
+The ``shift`` run is not one of the twelve listed runs. It stops ``core_clk`` and ``fab_clk`` low,
+raises ``scan_mode`` and ``scan_enable`` while every clock is low, and runs the four shift phases at
+5 ns for 1,200 cycles to fill the longest chain before the window. Every ``scan_in`` bit carries the
+stream 0, 0, 1, 1. Each scan stage inverts, but a flop toggles exactly when two consecutive bits
+differ, so half of the flops toggle in every shift cycle. The run then leaves shift with every clock
+low and resets both domains. On the RTL the scan outputs are tied low and nothing shifts, so there
+the run only shows that the sequence is legal.
+
+The kit's fakeram Liberty files charge clock and pin energy and leakage of about 3 mW a macro, and
+``power.macro_mw`` is added to whatever Liberty states. Both configurations therefore name copies
+without ``internal_power``, ``leakage_power`` and ``cell_leakage_power`` as the SRAMs' Liberty, and
+``power.macro_mw`` carries the figures above. ``make power-libs`` writes the copies into
+``build/power_libs/``. They keep every timing group, so timing reads the same arcs at every corner.
+Run it before any ``signoff`` run of either level.
+
+The slice is fed over its M6 supply pins. The top is fed only at the bumps:
+``signoff/power/cqi_top_bumps.toml`` holds the centre of every M9 bump pin of the top's grid, a point
+on each strap of the bump's own net under its 16 um square. ``make bump-sources`` writes the file
+from the top's power grid, and ``make check-bump-sources`` fails when the committed points no longer
+match the grid, for example after the outline has moved. At the top each slice counts with the power
+of its own sign-off run.
+
+.. list-table:: Power and static drop at the typical corner
+   :header-rows: 1
+
+   * - level
+     - variant
+     - power
+     - VDD drop
+     - VSS drop
+     - limit
+   * - slice
+     - ``func``
+     - 20.61 mW
+     - 0.209%
+     - 0.199%
+     - 0.3%
+   * - slice
+     - ``shift``
+     - 8.47 mW
+     - 0.046%
+     - 0.038%
+     - 0.3%
+   * - top
+     - both
+     - not run
+     - not run
+     - not run
+     - 2.1%
+
+The slice figures come from the routed slice of the scan-stitched netlist. They are estimates, because
+the SRAMs' power is only the stated figures. The top has no routed database yet.
+
+Scan shift simulation
+---------------------
+
+``make shift-sim`` writes the netlists of the slice and the top from their final databases
+(``SHIFT_STAGE=4_place`` takes the placed ones) and simulates the whole block in Icarus, with cell
+models from the kit's Liberty and the clock gate and SRAM models of ``tb/models/``. With ``scan_mode``
+at 1 and every clock low, ``scan_enable`` is raised and the four shift phases run at 5 ns, 1.25 ns
+apart. A 24-bit marker and random bits are shifted through all 54 chains for 64 periods more than the
+longest chain. Every ``scan_out`` bit must equal the bit sent one chain length earlier, inverted when
+the chain has an odd number of scan flops (a lockup latch adds no stage). The clocks are then stopped,
+``scan_enable`` is dropped for one pulse of ``core_clk`` and ``fab_clk``, and a second pattern is
+shifted in while the captured state is unloaded. Every unloaded bit must be known and the second
+pattern must come out intact. A monitor on each lockup latch fails the run if the latch output changes
+while its clock is high. The SRAM models start unknown and are written from unknown flops early in the
+load, so their words and read registers are set to zero before the capture, as a tester would
+initialize or mask them. Without this, 1,824 bits in 16 slice chains of the placed netlists unload
+unknown. ``make test-shift-sim`` bypasses one stage of a slice chain in a copy of the netlist and passes
+only when exactly that chain fails in all eight slices and the unchanged netlists pass.
+
+The simulation has zero delay, so it shows the order, length and inversion of every chain and the
+behaviour of the lockup latches, but not setup or hold on the scan paths, which the shift mode of
+sign-off timing covers. It checks that captured values are known, not that they are correct. It is
+not an ATPG run and gives no fault coverage.
+
 Not yet verified
 ----------------
 
 * Gate-level simulation of the top, the scan shift simulation and flat timing have not been run.
+* Power and IR drop of the top have not been run, because the top has no routed database.
 * The totals registers show a stuck or lost store word only where it changes a partial sum.
 * Icarus reads the RTL only after its assertions are removed and four modules (``gram``, ``project``,
   ``whiten``, ``cqi_select``) are converted by Yosys, because it cannot parse their implication

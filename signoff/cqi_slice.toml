@@ -1,7 +1,12 @@
 # CQI slice sign-off
 
-include = "signoff/cqi_slice.limits.toml"
+include = ["signoff/cqi_slice.limits.toml", "signoff/power/cqi_slice_$variant.toml"]
+name = "cqi_slice-$variant"
 design = "designs/cqi_slice.json"
+
+# Workload of power and IR drop, func or shift (-D variant=shift)
+[vars]
+variant = "func"
 
 [files]
 synth = "build/flow/cqi_slice/1_2_yosys.v"
@@ -79,20 +84,26 @@ modes = ["func", "capture"]
 output_pct = [0, 10]
 
 # SRAMs
+# Their Liberty files are the kit's without power groups (make power-libs), since the kit's charge
+# about 3 mW a macro and power.macro_mw carries the specification's figures instead.
 [[macro]]
 name = "fakeram_256x128"
+lib = "build/power_libs/fakeram_256x128.lib"
 model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
+lib = "build/power_libs/fakeram7_128x64.lib"
 model = ["tb/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = "build/power_libs/fakeram7_256x32.lib"
 model = ["tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram7_64x28"
+lib = "build/power_libs/fakeram7_64x28.lib"
 model = ["tb/models/fakeram7_64x28.sv"]
 
 # Scan flops and chains are stitched after synthesis
@@ -102,20 +113,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones and the chains are stitched after placement; scan_out is tied low in the RTL"
 
-# SRAM power in the functional workload
-[power]
-macro_mw = { fakeram_256x128 = 2.5, fakeram7_128x64 = 1.0, fakeram7_256x32 = 1.0, fakeram7_64x28 = 1.0 }
-
-# Test ports until the chains are stitched
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the RTL ties the scan outputs low; the chains are stitched after placement, which is not built yet"
-
+# Scan mode port
 [[allow]]
 what = "unread_input"
-names = ["scan_in", "scan_mode"]
-reason = "scan inputs reach the chains only once they are stitched, and the slice has no synchronizer for scan_mode to bypass"
+names = ["scan_mode"]
+reason = "the slice has no synchronizer for scan_mode to bypass; the port is kept so that every slice copy has the same test ports"
 
 # Register bits that synthesis removes
 [[retimed]]

@@ -1,6 +1,7 @@
 # Figueres-CQI top sign-off
 
-include = "signoff/cqi_top.limits.toml"
+include = ["signoff/cqi_top.limits.toml", "signoff/power/cqi_top_$variant.toml", "signoff/power/cqi_top_bumps.toml"]
+name = "cqi_top-$variant"
 design = "designs/cqi_top.json"
 
 # The shift phases are one clock family, 1,250 ps apart
@@ -9,6 +10,8 @@ related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 [vars]
 flow = "build/flow"
 slice_views = "build/flow/cqi_slice/views"
+# Workload of power and IR drop, func or shift (-D variant=shift)
+variant = "func"
 
 # Flow results, from another build folder with -D flow=...
 [files]
@@ -94,21 +97,25 @@ lef = "$slice_views/cqi_slice.lef"
 gds = "$flow/cqi_slice/6_final.gds"
 lib = { slow = "$slice_views/cqi_slice_slow.lib", typical = "$slice_views/cqi_slice_typical.lib", fast = "$slice_views/cqi_slice_fast.lib" }
 
-# SRAMs inside the slices
+# SRAMs inside the slices, with the slice's power-free Liberty copies
 [[macro]]
 name = "fakeram_256x128"
+lib = "build/power_libs/fakeram_256x128.lib"
 model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
+lib = "build/power_libs/fakeram7_128x64.lib"
 model = ["tb/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = "build/power_libs/fakeram7_256x32.lib"
 model = ["tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram7_64x28"
+lib = "build/power_libs/fakeram7_64x28.lib"
 model = ["tb/models/fakeram7_64x28.sv"]
 
 # Reset synchronizers in functional mode

@@ -39,6 +39,12 @@ module cqi_tb;
   localparam int SLOTS = 1024;
   localparam int CREDITS = 6;
 
+  // Scan shift: four phases of a 5 ns clock, 1,250 ps apart, and chains of up to about 1,100 stages
+  localparam int SHIFT_PERIOD_PS = 5000;
+  localparam int SHIFT_PHASE_PS = 1250;
+  localparam int SHIFT_FILL_CYCLES = 1200;
+  localparam int SHIFT_WINDOW_CYCLES = 200;
+
   // States of a bus request
   localparam int REQUEST_DONE = 3;
   localparam int REQUEST_ABANDONED = 4;
@@ -83,7 +89,16 @@ module cqi_tb;
   logic         ahb_irq;
 
   // Test
+  logic [53:0]  scan_in;
   logic [53:0]  scan_out;
+  logic         scan_enable;
+  logic         scan_mode;
+  logic         scan_clk0;
+  logic         scan_clk1;
+  logic         scan_clk2;
+  logic         scan_clk3;
+  bit           clocks_held;
+  longint       scan_out_toggles;
 
   cqi_top dut (
     .core_clk      (core_clk),
@@ -111,14 +126,14 @@ module cqi_tb;
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
     .ahb_irq       (ahb_irq),
-    .scan_in       (54'd0),
+    .scan_in       (scan_in),
     .scan_out      (scan_out),
-    .scan_enable   (1'b0),
-    .scan_mode     (1'b0),
-    .scan_clk0     (1'b0),
-    .scan_clk1     (1'b0),
-    .scan_clk2     (1'b0),
-    .scan_clk3     (1'b0)
+    .scan_enable   (scan_enable),
+    .scan_mode     (scan_mode),
+    .scan_clk0     (scan_clk0),
+    .scan_clk1     (scan_clk1),
+    .scan_clk2     (scan_clk2),
+    .scan_clk3     (scan_clk3)
   );
 
   link_estimator u_estimator (
@@ -201,6 +216,14 @@ module cqi_tb;
   initial begin
     core_clk = 0;
     fab_clk = 0;
+    clocks_held = 0;
+    scan_clk0 = 0;
+    scan_clk1 = 0;
+    scan_clk2 = 0;
+    scan_clk3 = 0;
+    scan_enable = 0;
+    scan_mode = 0;
+    scan_in = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.943;
     core_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
@@ -211,13 +234,13 @@ module cqi_tb;
       fab_offset_ps = 2 * $urandom_range(1249) + 1;
     fork
       forever begin
-        #((core_period_ps - core_period_ps / 2) * 1ps) core_clk = 1;
+        #((core_period_ps - core_period_ps / 2) * 1ps) core_clk = !clocks_held;
         #((core_period_ps / 2) * 1ps) core_clk = 0;
       end
       begin
         #(fab_offset_ps * 1ps);
         forever begin
-          fab_clk = 1;
+          fab_clk = !clocks_held;
           #1250ps fab_clk = 0;
           #1250ps;
         end
@@ -1449,6 +1472,91 @@ module cqi_tb;
       read_expect(IRQ_ENABLE, 1, '1, "IRQ_ENABLE kept");
     endtask
 
+    // Shift phase of each scan_in bit: slices k and 7 - k share phase k, the top's chains take phase 0
+    static function automatic int shift_phase_of(input int bit_index);
+      int slice;
+      slice = bit_index / 6;
+      if (slice > 7)
+        return 0;
+      return slice < 4 ? slice : 7 - slice;
+    endfunction
+
+    // Write the shift clocks and scan_in only as whole variables
+    // A single bit written from this class never reaches the ports that parts of the vector drive.
+    static function automatic void set_shift_clock(input int phase, input logic level);
+      case (phase)
+        0: scan_clk0 = level;
+        1: scan_clk1 = level;
+        2: scan_clk2 = level;
+        default: scan_clk3 = level;
+      endcase
+    endfunction
+
+    // Clock one shift phase and give its chains the next stream bit after each falling edge
+    static task automatic shift_phase(input int phase, input int cycles);
+      logic [53:0] chains;
+      logic [53:0] last_out;
+      for (int b = 0; b < 54; b++)
+        chains[b] = shift_phase_of(b) == phase;
+      #((phase * SHIFT_PHASE_PS) * 1ps);
+      last_out = scan_out;
+      for (int n = 0; n < cycles; n++) begin
+        set_shift_clock(phase, 1);
+        #((SHIFT_PERIOD_PS / 2) * 1ps);
+        set_shift_clock(phase, 0);
+        scan_in = (n + 1) % 4 >= 2 ? scan_in | chains : scan_in & ~chains;
+        if (n >= SHIFT_FILL_CYCLES)
+          scan_out_toggles += $countones((scan_out ^ last_out) & chains);
+        last_out = scan_out;
+        #((SHIFT_PERIOD_PS / 2) * 1ps);
+      end
+    endtask
+
+    // Scan shift with half the flops toggling, for power
+    // Every scan_in bit carries 0, 0, 1, 1, ... Each SDFH stage inverts, but a flop still toggles
+    // exactly when consecutive bits differ, so half of them toggle in every shift cycle.
+    static task automatic test_shift();
+      int cycles;
+      set_watchdog(0);
+      cycles = SHIFT_FILL_CYCLES + SHIFT_WINDOW_CYCLES;
+
+      // Stop the functional clocks, then enter shift with every clock low
+      clocks_held = 1;
+      wait (!core_clk && !fab_clk);
+      #10ns;
+      scan_mode = 1;
+      scan_enable = 1;
+      #10ns;
+      note($sformatf("shifting %0d cycles on four phases, window after cycle %0d", cycles, SHIFT_FILL_CYCLES));
+
+      // Fill the longest chain, then shift through the measured window
+      scan_out_toggles = 0;
+      fork
+        shift_phase(0, cycles);
+        shift_phase(1, cycles);
+        shift_phase(2, cycles);
+        shift_phase(3, cycles);
+        begin
+          #((SHIFT_FILL_CYCLES * SHIFT_PERIOD_PS) * 1ps);
+          $display("FIGURE shift_start_ns %0.1f", $realtime);
+          #((SHIFT_WINDOW_CYCLES * SHIFT_PERIOD_PS) * 1ps);
+          $display("FIGURE shift_end_ns %0.1f", $realtime);
+        end
+      join
+      note($sformatf("scan_out toggled %0d times in the window on 54 chains", scan_out_toggles));
+
+      // Leave shift with every clock low, and reset before the functional clocks run again
+      #10ns;
+      scan_enable = 0;
+      #10ns;
+      core_rst_n = 0;
+      fab_rst_n = 0;
+      #10ns;
+      scan_mode = 0;
+      clocks_held = 0;
+      power_up();
+    endtask
+
   endclass
 
   // Watchdog
@@ -1490,6 +1598,7 @@ module cqi_tb;
       "backpressure": procedures::test_backpressure();
       "registers": procedures::test_registers();
       "low_sinr": procedures::test_low_sinr();
+      "shift": procedures::test_shift();
       default: procedures::fail($sformatf("unknown test %s", test_name));
     endcase
     procedures::core_cycles(50);
