@@ -34,9 +34,15 @@ step gds-slice make --no-print-directory gds-slice
 step final-views-slice make --no-print-directory final-views-slice
 step gds-top make --no-print-directory gds-top
 
-# Run the sign-off command on each level
+# Run the sign-off command on each level, in the functional and the shift workload
+# The top's power counts each slice copy with the slice's run of the same workload.
+step power-libs make --no-print-directory power-libs
 step signoff-slice signoff run signoff/cqi_slice.toml --out build/signoff/cqi_slice -j "$jobs"
+step signoff-slice-shift signoff run signoff/cqi_slice.toml -D variant=shift \
+  --out build/signoff/cqi_slice_shift -j "$jobs"
 step signoff-top signoff run signoff/cqi_top.toml --out build/signoff/cqi_top -j "$jobs"
+step signoff-top-shift signoff run signoff/cqi_top.toml -D variant=shift \
+  -D slice_run=build/signoff/cqi_slice_shift --out build/signoff/cqi_top_shift -j "$jobs"
 
 # Run the project's own checks
 step check-targets make --no-print-directory check-targets
@@ -48,7 +54,7 @@ step shift-sim make --no-print-directory shift-sim
 
 echo "== Summary"
 printf '%s\n' "${results[@]}"
-for name in signoff-slice signoff-top; do
+for name in signoff-slice signoff-slice-shift signoff-top signoff-top-shift; do
   verdict=$(grep -h "^SIGNOFF " "$log_dir/$name.log" 2>/dev/null | tail -n 1)
   echo "$name: ${verdict:-no verdict}"
 done

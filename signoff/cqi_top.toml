@@ -12,6 +12,8 @@ flow = "build/flow"
 slice_views = "build/flow/cqi_slice/views"
 # Workload of power and IR drop, func or shift (-D variant=shift)
 variant = "func"
+# The slice's whole run in the same workload (-D slice_run=build/signoff/cqi_slice_shift)
+slice_run = "build/signoff/cqi_slice"
 
 # Flow results, from another build folder with -D flow=...
 [files]
@@ -96,6 +98,7 @@ name = "cqi_slice"
 lef = "$slice_views/cqi_slice.lef"
 gds = "$flow/cqi_slice/6_final.gds"
 lib = { slow = "$slice_views/cqi_slice_slow.lib", typical = "$slice_views/cqi_slice_typical.lib", fast = "$slice_views/cqi_slice_fast.lib" }
+report = "$slice_run/report.json"
 
 # SRAMs inside the slices, with the slice's power-free Liberty copies
 [[macro]]
