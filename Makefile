@@ -212,10 +212,17 @@ route-slice: cts-slice
 	  $(SLICE_DIR)/5_cts.odb $(call sdc_of,cqi_slice) flow/scripts/route.tcl $(ROUTE_TCL) -- \
 	  $(call openroad_run,cqi_slice,flow/scripts/route.tcl,5_route)
 
-gds-slice: route-slice
+# Repair the last hold misses on the routed slice, with its extracted wires
+.PHONY: eco-slice
+eco-slice: route-slice
+	$(STAGE) $(SLICE_DIR)/5_eco.stamp -o $(SLICE_DIR)/5_eco.odb \
+	  $(SLICE_DIR)/5_route.odb $(call sdc_of,cqi_slice) flow/scripts/eco.tcl $(ROUTE_TCL) -- \
+	  $(call openroad_run,cqi_slice,flow/scripts/eco.tcl,5_eco)
+
+gds-slice: eco-slice
 	$(STAGE) $(SLICE_DIR)/6_final.stamp -o $(SLICE_DIR)/6_final.odb -o $(SLICE_DIR)/6_final.def \
-	  $(SLICE_DIR)/5_route.odb $(call sdc_of,cqi_slice) flow/scripts/finish.tcl $(ROUTE_TCL) -- \
-	  $(call openroad_run,cqi_slice,flow/scripts/finish.tcl,6_final)
+	  $(SLICE_DIR)/5_eco.odb $(call sdc_of,cqi_slice) flow/scripts/finish.tcl $(ROUTE_TCL) -- \
+	  $(call openroad_run,cqi_slice,flow/scripts/finish.tcl,6_final,FINISH_FROM=5_eco)
 	$(STAGE) $(SLICE_DIR)/6_gds.stamp -o $(SLICE_DIR)/6_final.gds \
 	  $(SLICE_DIR)/6_final.def $(KLAYOUT_TECH) -- \
 	  $(MAKE) --no-print-directory do-gds-cqi_slice
@@ -246,13 +253,13 @@ TOP_ROUTE_INPUTS = $(SLICE_VIEWS)/cqi_slice_slow.lib $(SLICE_VIEWS)/cqi_slice_fa
 # the top's registers, and repair keeps the broadcast repeaters of the placement stage.
 cts-top: place-top
 	$(STAGE) $(TOP_DIR)/5_cts.stamp -o $(TOP_DIR)/5_cts.odb \
-	  $(TOP_DIR)/4_place.odb $(TOP_ROUTE_INPUTS) flow/cqi_top/cts.tcl $(ROUTE_TCL) -- \
+	  $(TOP_DIR)/4_place.odb $(TOP_ROUTE_INPUTS) flow/cqi_top/cts.tcl flow/cqi_top/hold.tcl $(ROUTE_TCL) -- \
 	  $(call openroad_run,cqi_top,flow/cqi_top/cts.tcl,5_cts,SDC_FILE=$(TOP_FLOW_SDC))
 
 route-top: cts-top
 	$(STAGE) $(TOP_DIR)/5_route.stamp -o $(TOP_DIR)/5_route.odb \
 	  $(TOP_DIR)/5_cts.odb $(TOP_ROUTE_INPUTS) flow/cqi_top/route.tcl $(ROUTE_TCL) -- \
-	  $(call openroad_run,cqi_top,flow/cqi_top/route.tcl,5_route,SDC_FILE=$(TOP_FLOW_SDC))
+	  $(call openroad_run,cqi_top,flow/cqi_top/route.tcl,5_route,SDC_FILE=$(TOP_FLOW_SDC) $(if $(ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
 
 gds-top: route-top
 	$(STAGE) $(TOP_DIR)/6_final.stamp -o $(TOP_DIR)/6_final.odb -o $(TOP_DIR)/6_final.def \

@@ -1,7 +1,8 @@
 # Fill, final checks and final timing
 
 source $::env(FLOW_SCRIPTS)/corners.tcl
-open_stage 5_route
+set routed_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_route"}]
+open_stage $routed_stage
 read_constraints
 
 # Fill the rows
@@ -22,7 +23,7 @@ puts "Saved $level_dir/6_final.def"
 # Count the markers left by detailed routing
 # The fill is not checked again here. drt::check_drc on the filled slice ran out of memory, and
 # the fillers carry only the rails, which the router already saw.
-set markers [regexp -all -line {^\s*violation type} [exec cat $report_dir/5_route_drc.rpt]]
+set markers [regexp -all -line {^\s*violation type} [exec cat $report_dir/${routed_stage}_drc.rpt]]
 puts "Detailed routing left $markers markers"
 
 # Extract and read the parasitics into each corner
