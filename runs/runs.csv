@@ -26,3 +26,6 @@ slice_scan_routing,cqi_slice,placement (chains stitched),-4.4,-9.5,7.9,,,7332.5,
 slice_scan_routing,cqi_slice,clock tree (hold at fast),-0.8,-0.8,8.9,,,,,afd0022
 slice_scan_routing,cqi_slice,global route (hold at fast),-20.9,-68.5,1.9,grt 0,,,,afd0022
 slice_scan_routing,cqi_slice,detailed route and fill (extracted; hold at fast),3.6,0.0,-3.3,grt 0,0,7700.3,61958,afd0022
+slice_scan_routing,cqi_slice,placement (chains stitched; scan_out drivers removed),,,,,,,,31776ab
+slice_scan_routing,cqi_slice,detailed route (extracted; hold at fast),4.8,0.0,-3.6,grt 0,0,,,31776ab
+slice_scan_routing,cqi_slice,hold ECO routed again and fill (extracted; hold at fast),5.7,0.0,6.9,grt 0,0,7700.6,61959,1606c28
