@@ -29,3 +29,7 @@ slice_scan_routing,cqi_slice,detailed route and fill (extracted; hold at fast),3
 slice_scan_routing,cqi_slice,placement (chains stitched; scan_out drivers removed),,,,,,,,31776ab
 slice_scan_routing,cqi_slice,detailed route (extracted; hold at fast),4.8,0.0,-3.6,grt 0,0,,,31776ab
 slice_scan_routing,cqi_slice,hold ECO routed again and fill (extracted; hold at fast),5.7,0.0,6.9,grt 0,0,7700.6,61959,1606c28
+top_routed,cqi_top,placement (scan_enable into slices 1 and 6),-518.7,-1034.8,12.3,,,4804.7,31757,afd0022 + uncommitted flow
+top_routed,cqi_top,clock tree (hold at fast),-599.6,-2712.3,-14.7,,,5646.2,41072,afd0022 + uncommitted flow
+top_routed,cqi_top,global route (repair_design only; hold at fast),-612.9,-99860.9,-391.4,grt 0,,,,afd0022 + uncommitted flow
+top_routed,cqi_top,two routing passes and fill (extracted; hold at fast),-572.8,-104825.0,-313.2,grt 0,2483,5713.3,41293,afd0022 + uncommitted flow

@@ -4,6 +4,9 @@ include = ["signoff/cqi_top.limits.toml", "signoff/power/cqi_top_$variant.toml",
 name = "cqi_top-$variant"
 design = "designs/cqi_top.json"
 
+# Eight slice copies make the flat checks several times the slice's size
+patience = 4
+
 # The shift phases are one clock family, 1,250 ps apart
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 

@@ -1,0 +1,182 @@
+# Top clock tree
+
+source $::env(FLOW_SCRIPTS)/corners.tcl
+open_stage 4_place
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach {100 60}
+
+# Fix the clock muxes in place for the builder
+# The builder clones a clock gate whose sinks lie far apart, and a clone of a mux takes its
+# static select across the die and has no set_disable_inferred_clock_gating. It clones no
+# fixed cell. The muxes lose their dont_touch meanwhile, because the builder buffers their pins.
+set clock_muxes [get_cells {u_core_clock_mux/* u_fab_clock_mux/*}]
+unset_dont_touch $clock_muxes
+foreach cell $clock_muxes {
+  [$block findInst [get_full_name $cell]] setPlacementStatus FIRM
+}
+
+# Build the tree from BUFx12 cells
+# The slices stay on the clock nets, so that the builder counts the insertion delay that their
+# views give.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -macro_clustering_max_diameter 30 \
+  -repair_clock_nets
+
+foreach cell $clock_muxes {
+  [$block findInst [get_full_name $cell]] setPlacementStatus PLACED
+}
+
+# Time the built tree, with the port budgets taken from it
+read_constraints
+detailed_placement -max_displacement $reach
+estimate_parasitics -placement
+report_corners 5_cts_tree
+
+# Read a slice clock pin's insertion delay from its slow view, midway between early and late
+proc slice_insertion {pin} {
+  set text [exec cat $::env(SLICE_VIEWS)/cqi_slice_slow.lib]
+  set start [string first "pin(\"$pin\")" $text]
+  foreach type {min max} {
+    regexp -start $start "timing_type : ${type}_clock_tree_path;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[0-9.\]+)\"\\)" \
+      $text -> value($type)
+  }
+  return [expr {($value(min) + $value(max)) / 2}]
+}
+
+# Return the slow-corner arrival of a clock's rising edge at a pin, midway between early and late
+proc clock_arrival {pin_name clock} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  return [sta::time_sta_ui [dict get $times $clock slow]]
+}
+
+# Return the slow-corner mean arrival of a clock at the registers that another clock also reaches
+proc register_mean {clock group_clock} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set total 0.0
+  set count 0
+  dict for {pin corners} [dict get $latencies $clock] {
+    if {[dict exists $latencies $group_clock $pin]} {
+      set total [expr {$total + [dict get $corners slow]}]
+      incr count
+    }
+  }
+  return [sta::time_sta_ui [expr {$total / $count}]]
+}
+
+# Delay clock pins to their targets with chains of buffers, measured at the slow corner
+# Each round inserts the buffers that the last round's delay per buffer calls for, the first
+# round one a pin, until every pin is within half a buffer of its target.
+set delay_master BUFx2_ASAP7_75t_R
+set added 0
+proc pad_clock_pins {targets} {
+  global block dbu delay_master added
+  set step 25.0
+  for {set round 1} {$round <= 4} {incr round} {
+    set before [dict create]
+    set inserted [dict create]
+    dict for {pin_name item} $targets {
+      lassign $item clock target
+      set arrival [clock_arrival $pin_name $clock]
+      dict set before $pin_name $arrival
+      set count [expr {int(round(($target - $arrival) / $step))}]
+      if {$round == 1} {
+        set count [expr {min($count, 1)}]
+      }
+      puts [format "Round %d: %s at %.1f ps, target %.1f ps, %d buffers" $round $pin_name $arrival $target \
+        [expr {max(0, $count)}]]
+      if {$count <= 0} {
+        continue
+      }
+      set pin [$block findITerm $pin_name]
+      lassign [$pin getAvgXY] found x y
+      set toward [expr {$y > [[$block getDieArea] yMax] / 2 ? -3.0 : 3.0}]
+      set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $toward}]]
+      regsub -all {[^A-Za-z0-9]} $pin_name _ label
+      for {set i 0} {$i < $count} {incr i} {
+        incr added
+        insert_buffer -net [[$pin getNet] getName] -load_pins [get_pins $pin_name] -buffer_cell $delay_master \
+          -location $location -buffer_name ${label}_delay_$added -net_name ${label}_delay_net_$added
+      }
+      dict set inserted $pin_name $count
+    }
+    if {[dict size $inserted] == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    set delays {}
+    dict for {pin_name count} $inserted {
+      set clock [lindex [dict get $targets $pin_name] 0]
+      lappend delays [expr {([clock_arrival $pin_name $clock] - [dict get $before $pin_name]) / $count}]
+    }
+    set step [expr {max(5.0, [tcl::mathop::+ {*}$delays] / [llength $delays])}]
+    puts [format "Round %d: %.1f ps a buffer" $round $step]
+  }
+  dict for {pin_name item} $targets {
+    lassign $item clock target
+    puts [format "%s: %.1f ps on %s, target %.1f ps" $pin_name [clock_arrival $pin_name $clock] $clock $target]
+  }
+}
+
+# Delay scan_clk0 into the bus clock mux to the core registers' arrival
+# In shift, scan_clk0 clocks both muxes, and the bus registers' small tree reached them about
+# 300 ps ahead of the core registers, which made hold misses on every bridge path between them.
+# The buffers sit on the mux's shift input only, so fab_clk keeps its own tree.
+set core_mean [register_mean scan_clk0 core_clk]
+set bus_mean [register_mean scan_clk0 fab_clk]
+puts [format "scan_clk0: core registers at %.1f ps, bus registers at %.1f ps" $core_mean $bus_mean]
+set bus_pin u_fab_clock_mux/_3_/A
+set bus_target [expr {[clock_arrival $bus_pin scan_clk0] + $core_mean - $bus_mean}]
+pad_clock_pins [dict create $bus_pin [list scan_clk0 $bus_target]]
+
+# Delay each slice's clock pins to the top's mean register arrival, less the slice's own tree
+# The builder balances only within one clock net. The shift phases scan_clk1 to scan_clk3 reach
+# only slices, while scan_clk0 and core_clk reach the top's registers through its muxes, and the
+# builder ignores set_clock_latency on pins.
+set phases {0 1 2 3 3 2 1 0}
+set targets [dict create]
+foreach pin {core_clk scan_clk} top_clock {core_clk scan_clk0} {
+  set mean [mean_clock_arrival $top_clock slow]
+  set insertion [slice_insertion $pin]
+  puts [format "%s: top registers at %.1f ps, slice insertion %.1f ps" $top_clock $mean $insertion]
+  for {set slice 0} {$slice < 8} {incr slice} {
+    set clock [expr {$pin eq "core_clk" ? "core_clk" : "scan_clk[lindex $phases $slice]"}]
+    dict set targets u_slice_$slice/$pin [list $clock [expr {$mean - $insertion}]]
+  }
+}
+pad_clock_pins $targets
+puts "Added $added delay buffers on clock pins"
+
+# Hold the clock muxes for repair
+set_dont_touch $clock_muxes
+
+detailed_placement -max_displacement $reach
+estimate_parasitics -placement
+report_corners 5_cts_balanced
+
+# Repair setup, then hold with a margin at both corners
+# The 10 ps margin covers the gap between placement estimates and extracted wires. Hold repair
+# stops with RSZ-0060 when it reaches its buffer limit, and the endpoints it leaves get delay
+# chains of their own, without the margin.
+repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 15} message]} {
+  puts "Hold repair stopped: $message"
+}
+source flow/cqi_top/hold.tcl
+if {[catch {mend_hold 0 cts_hold} message]} {
+  puts "Hold chains stopped: $message"
+}
+
+# Legalize
+detailed_placement -max_displacement $reach
+optimize_mirroring
+check_placement -verbose
+source $::env(FLOW_SCRIPTS)/supply_check.tcl
+
+estimate_parasitics -placement
+report_corners 5_cts
+save_stage 5_cts

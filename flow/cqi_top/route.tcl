@@ -1,0 +1,49 @@
+# Top global and detailed routing
+
+source $::env(FLOW_SCRIPTS)/corners.tcl
+open_stage 5_cts
+read_constraints
+set reach {100 60}
+
+# Reserve routing capacity by layer
+# M2 carries the cells' pin access beside the M2 rails, and M5 and M6 lose a sixth of their
+# tracks to the power straps, which the router already sees as blockages.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$max_layer 0.20
+
+# Route globally
+global_route -congestion_iterations 30 -congestion_report_file $report_dir/5_route_congestion.rpt \
+  -verbose
+estimate_parasitics -global_routing
+report_corners 5_global_route
+
+# Repair slew and capacitance on the global routes
+# Setup and hold are not repaired here. On the global routes some leaf clock nets of the top read
+# 3 ns of slew at their registers (library hold times of 220 ps), where the placement estimate
+# gave under 60 ps, and repair then chased misses that the tree does not have. Timing is
+# judged on the extracted wires after detailed routing instead.
+global_route -start_incremental
+repair_design
+detailed_placement -max_displacement $reach
+global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corners 5_global_route_repair
+
+# Keep the global routes, so that detailed routing can start again from here
+save_stage 5_global_route
+
+# Check antennas and repair them
+# The ASAP7 technology LEF has no antenna rules, so both commands are expected to find nothing.
+check_antennas -report_file $report_dir/5_route_antennas_global.rpt
+repair_antennas -iterations 5 -ratio_margin 30
+
+# Route in detail
+# ROUTE_ITERATIONS caps the router's passes for a quick, unclean layout. The first pass left about
+# 16,000 markers in the spine and the second took over 25 minutes on 8 threads.
+set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
+detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter $iterations -save_guide_updates \
+  -verbose 1
+check_antennas -report_file $report_dir/5_route_antennas.rpt
+
+save_stage 5_route
