@@ -175,3 +175,20 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones and the chains are stitched after placement; scan_out of the top's own chains is tied low in the RTL"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that passes from the core_clk registers to the fab_clk registers takes a low-transparent lockup latch (DLLx1), so that the second domain samples the bit half a shift period later"
+
+# Ports that the interface specification ignores or fixes
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]", "ce_tag[0]", "ce_tag[1]", "ce_tag[2]", "ce_tag[3]"]
+reason = "the slave decodes ahb_haddr[11:0] and takes a transfer on htrans[1] alone; hburst, hprot and hmastlock are accepted and ignored; ce_tag[3:0] is reserved in the link's tag"
+
+[[allow]]
+what = "constant_output"
+names = ["csi_data[48]", "csi_data[49]", "csi_data[50]", "csi_data[51]", "csi_data[52]", "csi_data[53]", "csi_data[54]", "csi_data[55]", "csi_data[56]", "csi_data[57]", "csi_data[58]", "csi_data[59]", "csi_data[60]", "csi_data[61]", "csi_data[62]", "csi_data[63]"]
+reason = "bits 63:48 of both CSI report beats are 0 in the report format"
