@@ -151,6 +151,14 @@ from = ["fab_rst_n"]
 modes = ["capture"]
 reason = "scan_mode routes the bus reset around u_fab_ready_sync to the bridge's core side; the tester holds it steady around each capture edge"
 
+# Scan output of the chain that ends in the fab_clk registers
+[[crossing]]
+scheme = "other"
+from = ["u_core_bridge.u_acknowledge_sync.data_out"]
+to = ["scan_out"]
+modes = ["func", "capture"]
+reason = "top chain 2 ends on a fab_clk register; scan_out carries data only in shift, where every top register is on scan_clk0, and stands still in func and capture, where the tester does not read it"
+
 # Bridge handshake, 4-phase
 [[crossing]]
 scheme = "synchroniser"
