@@ -71,7 +71,8 @@ stimulus at the ports changes an output:
   The SRAM returns the old word on a write, and the word is written back or reloaded before it is read
   again. A write-through SRAM would make this mutant visible.
 
-Coverage over the eleven runs was 99.55% of lines and 98.98% of branches. The items not reached are
+Coverage over the twelve runs is 99.56% of lines (1,357 of 1,363) and 99.01% of branches (603 of 609) on
+the top, and CI runs it with the mutants. The items not reached are
 the scan-mode arms of ``clock_mux`` and ``reset_sync``, one saturation arm each in ``gram`` and
 ``mi_combine``, the upper SINR clamp (which the specification shows is unreachable) and a ``default``
 arm in ``job_control``.
@@ -195,8 +196,11 @@ not an ATPG run and gives no fault coverage.
 Not yet verified
 ----------------
 
-* Gate-level simulation of the top, the scan shift simulation and flat timing have not been run.
-* Power and IR drop of the top have not been run, because the top has no routed database.
+* The shift simulation passed all 54 chains on the routed slice of commit 1606c28 and the routed top
+  of c2260ae (1,600 s, 2.1 GB). The top's routing is not clean, so the top's netlist may still change.
+* Flat timing ran on the same netlists and misses in func, capture and shift hold (see the
+  ``flat_timing`` row of the pending list). Gate-level simulation of the top passed 24 of 24 runs in
+  its first whole sign-off run, on a netlist whose routing is open.
 * The totals registers show a stuck or lost store word only where it changes a partial sum.
 * Icarus reads the RTL only after its assertions are removed and four modules (``gram``, ``project``,
   ``whiten``, ``cqi_select``) are converted by Yosys, because it cannot parse their implication
