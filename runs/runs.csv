@@ -33,3 +33,4 @@ top_routed,cqi_top,placement (scan_enable into slices 1 and 6),-518.7,-1034.8,12
 top_routed,cqi_top,clock tree (hold at fast),-599.6,-2712.3,-14.7,,,5646.2,41072,afd0022 + uncommitted flow
 top_routed,cqi_top,global route (repair_design only; hold at fast),-612.9,-99860.9,-391.4,grt 0,,,,afd0022 + uncommitted flow
 top_routed,cqi_top,two routing passes and fill (extracted; hold at fast),-572.8,-104825.0,-313.2,grt 0,2483,5713.3,41293,afd0022 + uncommitted flow
+top_signoff,cqi_top,whole sign-off run (SIGNOFF FAIL),-870.4,,-312.8,grt 0,2483,5713.3,41293,c2260ae

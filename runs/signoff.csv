@@ -35,3 +35,21 @@ cqi_slice-shift,setup_slack_ns,0.005715
 cqi_slice-shift,synth_cells,59876
 cqi_slice-shift,timed_endpoints,30168
 cqi_slice-shift,wire_length_um,259241
+cqi_top-func,bench_interval_cycles,48
+cqi_top-func,bench_job_cycles,57764
+cqi_top-func,bench_load_end_ns,167264
+cqi_top-func,bench_load_start_ns,3431.1
+cqi_top-func,bench_mac_columns,1
+cqi_top-func,cell_area_um2,5713.32
+cqi_top-func,core_area_um2,175812
+cqi_top-func,die_area_um2,178091
+cqi_top-func,excepted_endpoints,2346
+cqi_top-func,exceptions,11
+cqi_top-func,hold_slack_ns,-0.312809
+cqi_top-func,interval_times_columns,48
+cqi_top-func,max_delays_ns,3.443
+cqi_top-func,period_ns,0.943
+cqi_top-func,setup_slack_ns,-0.870362
+cqi_top-func,synth_cells,30058
+cqi_top-func,timed_endpoints,42641
+cqi_top-func,wire_length_um,503161

@@ -193,3 +193,20 @@ each old ``scan_out`` net, so the written netlist still carries those dead nets.
 ports of slices 1 to 6 miss hold by up to 613 ps before repair because their budgets have no
 reference pin (``scan_clk1`` to ``scan_clk3`` reach no top register), and hold repair put delay
 buffers on them. The ``scan_enable`` miss of the flow SDC was not repaired.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/cqi_top.toml`` on this database (commit c2260ae, 4 cores, 6,245 s) gave SIGNOFF
+FAIL. Passed: lock, size, design, placement, equiv, grid, parasitics, corners, coverage, bench
+(20 of 20), exceptions, sdc, constrained, macros, gatesim (24 of 24), rtl, mutants and goals. Failed
+or open: structure (the lockup latch, ignored inputs and zero report bits, listed afterwards and
+passed in a run of structure and crossings alone), clocks, electrical, slack, routing, drc, lvs
+(91 shorts), and power, ir and levels, which found no slice report because a slice run had emptied
+its folder at the time. The figures and causes stand in ``signoff/pending``.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.87036 ns (at least 0), scan_in[18] to u_slice_3/scan_in[0]; 981 of 14076 endpoints miss
+   fail hold/shift/FF: -0.31281 ns (at least 0), u_job_control/job_half$_SDFF_PN0_/QN to u_slice_7/job_half
+   fail port_skew/func/SS/core_clk: 0.10835 ns (at most 0.04715); 143 of 203 port registers over

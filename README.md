@@ -15,7 +15,7 @@ The picture is the routed slice of commit 1606c28, drawn by the slice's finishin
 signoff/cqi_slice.toml`, func and `-D variant=shift`, on the slice built at commit 1606c28). The top
 is routed to GDS at commit c2260ae, but its routing and timing are open, so the block is not signed
 off. The open items are in `signoff/pending` and below. Each figure names the commit and run that
-produced it. `make test`, the command that CI runs, now runs 9 checks, coverage included.
+produced it. `make test`, the command that CI runs, passed 9 of 9 checks (coverage included) at commit 8df68f5.
 
 **RTL freeze.** The RTL is frozen at commit e79ab89, the last commit that changed `rtl/`. From
 there on, an RTL change needs a reason from a report, a review finding or a failing test, named in
