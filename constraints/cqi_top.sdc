@@ -149,7 +149,13 @@ for {set group 0} {$group < 9} {incr group} {
         lappend outputs "scan_out\[$bit\]"
     }
     if {$mode in {flow shift}} {
+        # Count the slices on scan_clk1 to scan_clk3 from their own clock pin, because those
+        # phases reach no register of the top, and an ideal edge at the port would ask the top
+        # for the whole tree's latency as hold delay on every scan input.
         set chain_clock [at_mean_arrival scan_clk[lindex $phases $group]]
+        if {[llength $chain_clock] == 2 && $group < 8 && [info exists ::clock_tree_built] && $::clock_tree_built} {
+            lappend chain_clock -reference_pin [get_pins u_slice_$group/scan_clk]
+        }
         port_budget input [get_ports $inputs] $chain_clock [expr {0.40 * $scan_period}]
         port_budget output [get_ports $outputs] $chain_clock [expr {0.40 * $scan_period}]
     } else {

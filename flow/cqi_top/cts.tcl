@@ -3,6 +3,11 @@
 source $::env(FLOW_SCRIPTS)/corners.tcl
 open_stage 4_place
 read_sdc $::env(SDC_FILE)
+
+# Keep clock wires on M5 to M7
+# The slice clock pins hang on branches that cross the die, and on M4 one such branch came out
+# of routing 460 ps slower than its estimate.
+set_routing_layers -signal M2-$max_layer -clock M5-$max_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach {100 60}
@@ -21,9 +26,11 @@ foreach cell $clock_muxes {
 # The slices stay on the clock nets, so that the builder counts the insertion delay that their
 # views give.
 estimate_parasitics -placement
+# Clusters of at most 16 sinks within 40 um keep the leaf slew under the 60 ps that sign-off
+# allows at the typical corner.
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -macro_clustering_max_diameter 30 \
-  -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
+  -macro_clustering_max_diameter 30 -repair_clock_nets
 
 foreach cell $clock_muxes {
   [$block findInst [get_full_name $cell]] setPlacementStatus PLACED
@@ -122,6 +129,92 @@ proc pad_clock_pins {targets} {
   }
 }
 
+# Balance the core registers' tree by delaying its early branches
+# The builder left the top's registers spread over about 220 ps along the 850 um spine, the
+# west strip early and the centre late. Each leaf buffer's registers should see the latest
+# leaf's mean arrival. The delay goes as high in the tree as every leaf below a buffer allows,
+# so that a branch that is early as a whole takes one chain.
+proc tree_parent {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return ""
+  }
+  set driver ""
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return ""
+  }
+  return $driver
+}
+
+proc balance_tree {clock} {
+  global block
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
+
+  # Group the registers by the buffer that drives their clock pin
+  set leaf_times [dict create]
+  dict for {pin corners} $latencies {
+    set iterm [$block findITerm [get_full_name $pin]]
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    dict lappend leaf_times [$driver getName] [expr {[dict get $corners slow] * 1e12}]
+  }
+
+  # Ask each leaf for the gap between its mean and the latest leaf's mean
+  set target 0.0
+  set leaf_mean [dict create]
+  dict for {name times} $leaf_times {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set leaf_mean $name $mean
+    set target [expr {max($target, $mean)}]
+  }
+  set want [dict create]
+  dict for {name mean} $leaf_mean {
+    set gap [expr {$target - $mean}]
+    set inst [$block findInst $name]
+    while {$inst ne ""} {
+      set key [$inst getName]
+      if {![dict exists $want $key] || [dict get $want $key] > $gap} {
+        dict set want $key $gap
+      }
+      set inst [tree_parent $inst]
+    }
+  }
+  puts [format "%s: %d leaf buffers, latest leaf mean %.1f ps" $clock [dict size $leaf_mean] $target]
+
+  # Give each buffer the part of its gap that its parent does not already give
+  set targets [dict create]
+  set chains 0
+  dict for {name gap} $want {
+    set parent [tree_parent [$block findInst $name]]
+    set above [expr {$parent eq "" ? 0.0 : [dict get $want [$parent getName]]}]
+    set delay [expr {$gap - $above}]
+    if {$delay < 12.5} {
+      continue
+    }
+    # Aim at the arrival plus the whole gap, since the chains above it move it too
+    set pin_name $name/A
+    dict set targets $pin_name [list $clock [expr {[clock_arrival $pin_name $clock] + $gap}]]
+    incr chains
+  }
+  puts "$clock: $chains tree buffers to delay"
+  pad_clock_pins $targets
+}
+
+balance_tree core_clk
+estimate_parasitics -placement
+
 # Delay scan_clk0 into the bus clock mux to the core registers' arrival
 # In shift, scan_clk0 clocks both muxes, and the bus registers' small tree reached them about
 # 300 ps ahead of the core registers, which made hold misses on every bridge path between them.
@@ -138,6 +231,21 @@ pad_clock_pins [dict create $bus_pin [list scan_clk0 $bus_target]]
 # only slices, while scan_clk0 and core_clk reach the top's registers through its muxes, and the
 # builder ignores set_clock_latency on pins.
 set phases {0 1 2 3 3 2 1 0}
+
+# Drive each slice clock pin from a buffer beside it
+# The long branch wire to a corner slice otherwise reaches its pin with 165 ps of slew.
+foreach pin {core_clk scan_clk} {
+  for {set slice 0} {$slice < 8} {incr slice} {
+    set iterm [$block findITerm u_slice_$slice/$pin]
+    lassign [$iterm getAvgXY] found x y
+    set toward [expr {$y > [[$block getDieArea] yMax] / 2 ? -2.0 : 2.0}]
+    insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins u_slice_$slice/$pin] \
+      -buffer_cell BUFx12_ASAP7_75t_L -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $toward}]] \
+      -buffer_name u_slice_${slice}_${pin}_driver -net_name u_slice_${slice}_${pin}_driver_net
+  }
+}
+estimate_parasitics -placement
+
 set targets [dict create]
 foreach pin {core_clk scan_clk} top_clock {core_clk scan_clk0} {
   set mean [mean_clock_arrival $top_clock slow]

@@ -23,7 +23,9 @@ set grid 0.432
 set margin 1.08
 set strip 15.0
 set channel [expr {$grid * ceil(10.0 / $grid)}]
-set spine 24.0
+# Make the spine 40 um tall, not the 24 um of the first estimate, because the broadcast and
+# read-out buses and the spine's own logic overflowed global routing there at 24 um
+set spine 40.0
 set core_height [expr {$row * ceil((2 * $slice_height + $spine) / $row)}]
 set spine [expr {$core_height - 2 * $slice_height}]
 set first_x [expr {$grid * ceil(($margin + $strip) / $grid)}]

@@ -5,6 +5,9 @@ open_stage 5_cts
 read_constraints
 set reach {100 60}
 
+# Keep clock wires on M5 to M7, as the tree step estimated them
+set_routing_layers -signal M2-$max_layer -clock M5-$max_layer
+
 # Reserve routing capacity by layer
 # M2 carries the cells' pin access beside the M2 rails, and M5 and M6 lose a sixth of their
 # tracks to the power straps, which the router already sees as blockages.
@@ -18,13 +21,31 @@ global_route -congestion_iterations 30 -congestion_report_file $report_dir/5_rou
 estimate_parasitics -global_routing
 report_corners 5_global_route
 
-# Repair slew and capacitance on the global routes
-# Setup and hold are not repaired here. On the global routes some leaf clock nets of the top read
-# 3 ns of slew at their registers (library hold times of 220 ps), where the placement estimate
-# gave under 60 ps, and repair then chased misses that the tree does not have. Timing is
-# judged on the extracted wires after detailed routing instead.
+# Find the worst slew at a register clock pin on the global routes
+proc worst_clock_slew {} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Repair slew and capacitance on the global routes, then setup and hold where the tree is sound
+# In an earlier run some leaf clock nets read 3 ns of slew at their registers on the global
+# routes, where the placement estimate gave under 60 ps, and repair chased misses that the tree
+# does not have. Timing is repaired here only when every register clock pin is under 200 ps.
 global_route -start_incremental
 repair_design
+set clock_slew [worst_clock_slew]
+puts [format "Worst register clock slew on the global routes: %.1f ps" $clock_slew]
+if {$clock_slew < 200.0} {
+  repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
+  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
+    puts "Hold repair stopped: $message"
+  }
+} else {
+  puts "Timing repair skipped: clock slew over 200 ps on the global routes"
+}
 detailed_placement -max_displacement $reach
 global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_repair.rpt
 estimate_parasitics -global_routing
