@@ -148,7 +148,11 @@ the report and 2,500 ps for the bus), so that no path is left untimed. Bits ``6s
 (``scan_clk0`` for slices 0 and 7, ``scan_clk1`` for 1 and 6, ``scan_clk2`` for 2 and 5,
 ``scan_clk3`` for 3 and 4). Bits 48 to 53 carry the top's own chains on ``scan_clk0``. Their budget
 is 40% of the shift period (2,000 ps) in and out, and ``scan_enable`` and ``scan_mode`` take the same
-budget against ``scan_clk0``. In func and capture the chains stand still and the tester reads them
+budget against ``scan_clk0``. Budgets count from the mean clock arrival at the top's registers, but
+``scan_clk1`` to ``scan_clk3`` reach no register of the top. The ports of slices 1 to 6 therefore count
+from the arrival at their slice's ``scan_clk`` pin. Counted from the ideal edge at the port, each of
+them would need the whole tree's latency (about 600 ps) as hold delay in the top, which the same
+paths then miss in func setup. In func and capture the chains stand still and the tester reads them
 only in shift, so the scan ports keep 10% of ``core_clk`` there. That budget only keeps the paths
 through them timed. ``scan_enable`` and ``scan_mode`` are held by case analysis in every sign-off mode,
 and their delays matter only in the flow.

@@ -500,10 +500,14 @@ The 84 um macro sets the slice height to about 92 um. The width follows from 53%
 standard cells and macros at the first synthesis. With about 60,000 cells (7,014 um2 of standard
 cells and 2,205 um2 of macros) that gives a core of 193.5 x 89.9 um and a die of 195.7 x 92.1 um, an
 aspect of 2.13, close to the required 2:1. The plan's estimate of 24,000 cells would have made the
-slice only 1.25 to 1.5 times as wide as tall. The top is then about 847 x 210 um.
+slice only 1.25 to 1.5 times as wide as tall. The top is then about 847 x 227 um.
 
-The top has two rows of four slices mirrored about a horizontal spine of about 24 um, with 10 um
-channels between slices. A west strip of about 15 um holds ``ce_link`` at the ``ce_`` pins, and an east
+The top has two rows of four slices mirrored about a horizontal spine of 40 um, with 10 um
+channels between slices. The slices route up to M6, so every east-west wire of the top runs in the
+spine on M2, M4 and M6. A spine of 24 um, the first estimate, gave about 1,010 horizontal tracks
+after the router's reserves (half of M2, four fifths of M4 and M6). Global routing used all 30 of its
+extra iterations to clear the overflow there, and the first detailed routing pass left 16,077
+markers, most of them in the spine. At 40 um the spine gives about 1,690 tracks. A west strip of about 15 um holds ``ce_link`` at the ``ce_`` pins, and an east
 strip holds ``csi_report``. ``codebook``, ``mi_combine``, ``cqi_select``, ``ahb_regs`` and
 ``core_bridge`` sit at the centre of the spine. Signals route on M1 to M7. M8 and M9 carry a power mesh
 fed only at VDD and VSS bumps on a 50 um checkerboard over the whole block, each bump taken as a 16 um

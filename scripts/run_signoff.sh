@@ -37,6 +37,7 @@ step gds-top make --no-print-directory gds-top
 # Run the sign-off command on each level, in the functional and the shift workload
 # The top's power counts each slice copy with the slice's run of the same workload.
 step power-libs make --no-print-directory power-libs
+step check-bump-sources make --no-print-directory check-bump-sources
 step signoff-slice signoff run signoff/cqi_slice.toml --out build/signoff/cqi_slice -j "$jobs"
 step signoff-slice-shift signoff run signoff/cqi_slice.toml -D variant=shift \
   --out build/signoff/cqi_slice_shift -j "$jobs"

@@ -22,6 +22,10 @@ foreach cell $clock_muxes {
   [$block findInst [get_full_name $cell]] setPlacementStatus FIRM
 }
 
+# Free the lockup latches for the builder, which cannot move a dont_touch clock pin (ODB-0370)
+set lockups [get_cells scan_lockup_*]
+unset_dont_touch $lockups
+
 # Build the tree from BUFx12 cells
 # The slices stay on the clock nets, so that the builder counts the insertion delay that their
 # views give.
@@ -35,6 +39,7 @@ clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
 foreach cell $clock_muxes {
   [$block findInst [get_full_name $cell]] setPlacementStatus PLACED
 }
+set_dont_touch $lockups
 
 # Time the built tree, with the port budgets taken from it
 read_constraints
@@ -99,14 +104,14 @@ proc pad_clock_pins {targets} {
       if {$count <= 0} {
         continue
       }
-      set pin [$block findITerm $pin_name]
+      set pin [sta::sta_to_db_pin [sta::find_pin $pin_name]]
       lassign [$pin getAvgXY] found x y
       set toward [expr {$y > [[$block getDieArea] yMax] / 2 ? -3.0 : 3.0}]
       set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $toward}]]
       regsub -all {[^A-Za-z0-9]} $pin_name _ label
       for {set i 0} {$i < $count} {incr i} {
         incr added
-        insert_buffer -net [[$pin getNet] getName] -load_pins [get_pins $pin_name] -buffer_cell $delay_master \
+        insert_buffer -load_pins [sta::find_pin $pin_name] -buffer_cell $delay_master \
           -location $location -buffer_name ${label}_delay_$added -net_name ${label}_delay_net_$added
       }
       dict set inserted $pin_name $count
@@ -134,41 +139,50 @@ proc pad_clock_pins {targets} {
 # west strip early and the centre late. Each leaf buffer's registers should see the latest
 # leaf's mean arrival. The delay goes as high in the tree as every leaf below a buffer allows,
 # so that a branch that is early as a whole takes one chain.
-proc tree_parent {inst} {
-  set input [$inst findITerm A]
-  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+proc pin_driver {pin} {
+  set net [$pin net]
+  if {$net eq "NULL" || $net eq ""} {
     return ""
   }
-  set driver ""
-  foreach iterm [[$input getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
+  foreach driver [get_pins -quiet -of_objects [get_nets [get_full_name $net]] -filter "direction == output"] {
+    return [$driver instance]
   }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+  return ""
+}
+
+# Name an instance as find_pin wants it, with its brackets escaped
+proc timer_name {inst} {
+  return [string map {"\[" "\\\[" "\]" "\\\]"} [get_full_name $inst]]
+}
+
+proc is_buffer {inst} {
+  return [expr {$inst ne "" && [string match BUF* [get_property $inst ref_name]]}]
+}
+
+# Return the buffer that drives a tree buffer, by the names that the timer uses
+proc tree_parent {name} {
+  set input [sta::find_pin $name/A]
+  if {$input eq "NULL" || $input eq ""} {
     return ""
   }
-  return $driver
+  set driver [pin_driver $input]
+  if {![is_buffer $driver]} {
+    return ""
+  }
+  return [timer_name $driver]
 }
 
 proc balance_tree {clock} {
-  global block
   set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
 
   # Group the registers by the buffer that drives their clock pin
   set leaf_times [dict create]
   dict for {pin corners} $latencies {
-    set iterm [$block findITerm [get_full_name $pin]]
-    set driver ""
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    set driver [pin_driver $pin]
+    if {![is_buffer $driver]} {
       continue
     }
-    dict lappend leaf_times [$driver getName] [expr {[dict get $corners slow] * 1e12}]
+    dict lappend leaf_times [timer_name $driver] [expr {[dict get $corners slow] * 1e12}]
   }
 
   # Ask each leaf for the gap between its mean and the latest leaf's mean
@@ -182,13 +196,12 @@ proc balance_tree {clock} {
   set want [dict create]
   dict for {name mean} $leaf_mean {
     set gap [expr {$target - $mean}]
-    set inst [$block findInst $name]
-    while {$inst ne ""} {
-      set key [$inst getName]
+    set key $name
+    while {$key ne ""} {
       if {![dict exists $want $key] || [dict get $want $key] > $gap} {
         dict set want $key $gap
       }
-      set inst [tree_parent $inst]
+      set key [tree_parent $key]
     }
   }
   puts [format "%s: %d leaf buffers, latest leaf mean %.1f ps" $clock [dict size $leaf_mean] $target]
@@ -197,8 +210,8 @@ proc balance_tree {clock} {
   set targets [dict create]
   set chains 0
   dict for {name gap} $want {
-    set parent [tree_parent [$block findInst $name]]
-    set above [expr {$parent eq "" ? 0.0 : [dict get $want [$parent getName]]}]
+    set parent [tree_parent $name]
+    set above [expr {$parent eq "" ? 0.0 : [dict get $want $parent]}]
     set delay [expr {$gap - $above}]
     if {$delay < 12.5} {
       continue
@@ -239,7 +252,7 @@ foreach pin {core_clk scan_clk} {
     set iterm [$block findITerm u_slice_$slice/$pin]
     lassign [$iterm getAvgXY] found x y
     set toward [expr {$y > [[$block getDieArea] yMax] / 2 ? -2.0 : 2.0}]
-    insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins u_slice_$slice/$pin] \
+    insert_buffer -load_pins [get_pins u_slice_$slice/$pin] \
       -buffer_cell BUFx12_ASAP7_75t_L -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $toward}]] \
       -buffer_name u_slice_${slice}_${pin}_driver -net_name u_slice_${slice}_${pin}_driver_net
   }

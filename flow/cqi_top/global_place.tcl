@@ -3,6 +3,19 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Tie the lockup latches to the supplies
+# The stitching step marks them dont_touch, and global_connect skips such instances, so the
+# mark is lifted while their supply pins are connected.
+foreach inst [$block getInsts] {
+  if {[string match scan_lockup_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    [$inst findITerm VDD] connect [$block findNet VDD]
+    [$inst findITerm VSS] connect [$block findNet VSS]
+    $inst setDoNotTouch 1
+    puts "Tied [$inst getName] to VDD and VSS"
+  }
+}
+
 # Keep repair off the clock muxes
 # A cloned mux gate takes the static select across the die, and its new name escapes the flow
 # SDC's set_disable_inferred_clock_gating.

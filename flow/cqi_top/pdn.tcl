@@ -30,8 +30,9 @@ set first_y [expr {[$die yMin] + ([$die dy] - ($rows - 1) * $bump_pitch) / 2}]
 
 # Alternate VDD and VSS every half pitch on M7, M8 and M9
 # The M9 pairs are centred on the bump columns, VDD 2.5 um west of a bump's centre and VSS 2.5 um
-# east, so that every 16 um bump covers straps of both nets.
-set m9_offset [expr {fmod(double($first_x - [$core xMin]) / $dbu - 2.5 - 0.8 + 1000.0, 10.0)}]
+# east, so that every 16 um bump covers a whole strap of its own net. pdngen puts the VDD strap's
+# centre 5 um east of the core edge plus the offset, which bumps.txt and the feed points confirm.
+set m9_offset [expr {fmod(double($first_x - [$core xMin]) / $dbu - 2.5 - 5.0 + 1000.0, 10.0)}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $m9_offset -extend_to_boundary
