@@ -30,21 +30,22 @@ proc worst_clock_slew {} {
   return $worst
 }
 
-# Repair slew and capacitance on the global routes, then setup and hold where the tree is sound
+# Repair slew and capacitance on the global routes, then hold where the tree is sound
 # In an earlier run some leaf clock nets read 3 ns of slew at their registers on the global
 # routes, where the placement estimate gave under 60 ps, and repair chased misses that the tree
-# does not have. Timing is repaired here only when every register clock pin is under 200 ps.
+# does not have. Hold is repaired here only when every register clock pin is under 200 ps.
+# Setup is not repaired here, because repair_timing stalled for over 12 minutes in its first
+# pass on the flow's scan_enable endpoints, which every sign-off mode holds by case analysis.
 global_route -start_incremental
 repair_design
 set clock_slew [worst_clock_slew]
 puts [format "Worst register clock slew on the global routes: %.1f ps" $clock_slew]
 if {$clock_slew < 200.0} {
-  repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
-  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
+  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2} message]} {
     puts "Hold repair stopped: $message"
   }
 } else {
-  puts "Timing repair skipped: clock slew over 200 ps on the global routes"
+  puts "Hold repair skipped: clock slew over 200 ps on the global routes"
 }
 detailed_placement -max_displacement $reach
 global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_repair.rpt
