@@ -4,7 +4,9 @@ Design review
 The plan was reviewed twice before design work, each time by working concrete cases through it.
 The table keeps every finding that held, the fix now in the specification,
 and the test or run that covers it. O, L and B findings come from the first review (ordinary
-operation, limits and mode changes, budgets). R findings come from the second.
+operation, limits and mode changes, budgets). R findings come from the second. F findings come from
+the review of the top's floorplan change, when the spine grew from 24 to 40 um after the first
+routed top.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +140,24 @@ operation, limits and mode changes, budgets). R findings come from the second.
      - serious
      - A factor beat carries one 64-bit word, so an RB pair takes three factor beats.
      - bench run ``latency`` for both beat types, and the store-port assertions
+   * - F1
+     - With the die 16.2 um taller, the committed bump feed points still described four bump rows of the
+       old die. The VDD bump at (23.36, 213.27) lay 60 um from the nearest listed VDD point, and the
+       ``ir`` check would have accepted the old points because they still lie on straps of the right net.
+     - serious
+     - The feed points are written again from the grid of the new die, and ``make signoff`` checks them
+       against the grid before the top's runs.
+     - ``make check-bump-sources``
+   * - F2
+     - The M9 straps stood 1.7 um east and 8.3 um west of a VDD bump's centre, so a VDD bump covered a
+       whole strap of its net plus a 0.5 um sliver, against 3.2 um for a VSS bump.
+     - minor
+     - The M9 offset puts VDD 2.5 um west and VSS 2.5 um east of each bump's centre.
+     - feed points of the new grid (20.86 um for the bump at 23.36 um)
+   * - F3
+     - The specification's reason for the wider spine named more extra global-routing iterations than
+       the router's cap allows.
+     - minor
+     - The specification gives the measured figures (30 of 30 extra iterations, 16,077 markers after the
+       first detailed pass, 1,010 against 1,690 horizontal tracks).
+     - top routing log

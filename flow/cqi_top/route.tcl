@@ -30,23 +30,13 @@ proc worst_clock_slew {} {
   return $worst
 }
 
-# Repair slew and capacitance on the global routes, then hold where the tree is sound
-# In an earlier run some leaf clock nets read 3 ns of slew at their registers on the global
-# routes, where the placement estimate gave under 60 ps, and repair chased misses that the tree
-# does not have. Hold is repaired here only when every register clock pin is under 200 ps.
-# Setup is not repaired here, because repair_timing stalled for over 12 minutes in its first
-# pass on the flow's scan_enable endpoints, which every sign-off mode holds by case analysis.
+# Repair slew and capacitance on the global routes
+# Setup and hold are left to the tree step's repair. On these routes repair_timing rebuilt the
+# dirty global routes after every buffer, so that setup repair stalled for 12 minutes in its first
+# pass and hold repair ran for over 30 minutes without ending.
 global_route -start_incremental
 repair_design
-set clock_slew [worst_clock_slew]
-puts [format "Worst register clock slew on the global routes: %.1f ps" $clock_slew]
-if {$clock_slew < 200.0} {
-  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2} message]} {
-    puts "Hold repair stopped: $message"
-  }
-} else {
-  puts "Hold repair skipped: clock slew over 200 ps on the global routes"
-}
+puts [format "Worst register clock slew on the global routes: %.1f ps" [worst_clock_slew]]
 detailed_placement -max_displacement $reach
 global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_repair.rpt
 estimate_parasitics -global_routing
