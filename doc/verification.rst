@@ -132,8 +132,10 @@ without ``internal_power``, ``leakage_power`` and ``cell_leakage_power`` as the 
 Run it before any ``signoff`` run of either level.
 
 The slice is fed over its M6 supply pins. The top is fed only at the bumps:
-``signoff/power/cqi_top_bumps.toml`` holds the centre of every M9 bump pin of the top's grid, a point
-on each strap of the bump's own net under its 16 um square. ``make bump-sources`` writes the file
+``signoff/power/cqi_top_bumps.toml`` holds a point every 2 um along each M9 bump pin of the top's
+grid, that is, along each piece of the bump's own net's straps under its 16 um square. A single point
+at each pin's centre crowds the bump's current into one spot of the thin M9 and read 2.92% of VDD
+drop where the points along the pins read 1.61%, both on the routed top of c2260ae. ``make bump-sources`` writes the file
 from the top's power grid, and ``make check-bump-sources`` fails when the committed points no longer
 match the grid, for example after the outline has moved. At the top each slice counts with the power
 of its own sign-off run.
