@@ -292,10 +292,11 @@ do-gds-%:
 test:
 	scripts/run_checks.sh
 
-# Reduce the routed slice's picture for the README
+# Reduce the routed pictures for the README and the run records
 .PHONY: readme-picture
-readme-picture: gds-slice
+readme-picture: gds-slice gds-top
 	convert $(SLICE_DIR)/cqi_slice_routed.png -resize 640x -colors 32 doc/images/cqi_slice_routed.png
+	convert $(TOP_DIR)/cqi_top_routed.png -resize 640x -colors 32 doc/images/cqi_top_routed.png
 
 # Write the test cases again from the reference model
 cases:

@@ -50,7 +50,102 @@ Fix
 Results
 -------
 
-RESULTS
+The balancing step found 540 leaf buffers and a latest leaf mean of 1,013.6 ps, and delayed 193
+tree buffers. With the slice pins, the tree step added 1,131 delay buffers on clock pins. Hold repair
+stopped at its buffer limit (RSZ-0060, 6,465 buffers), and the endpoint chains added 1,913 more.
+Global routing cleared its overflow in 11 extra iterations and 80 s, against all 30 and about
+14 minutes at 24 um. Detailed routing was capped at two passes (``make gds-top
+ROUTE_ITERATIONS=1``, 14 threads): the first pass left 13,839 markers in 25 minutes and the second
+2,053 in 42 minutes. The full route of the same database had reached 90% of its first pass after
+22 minutes and was stopped, to leave time for the sign-off runs.
+
+.. list-table:: Slack in ps from the flow's reports (flow SDC, slow and fast corners in one session)
+   :header-rows: 1
+
+   * - stage
+     - slow setup WNS
+     - slow hold
+     - fast hold
+   * - tree built
+     - -924.2
+     - -344.6
+     - -215.0
+   * - tree balanced, slice pins delayed
+     - -674.3
+     - -164.8
+     - -93.0
+   * - tree, after repair
+     - -670.2
+     - -32.5
+     - -39.5
+   * - global route, after ``repair_design``
+     - -613.5
+     - -85.0
+     - -55.2
+   * - two routing passes, fill, extracted
+     - -577.8
+     - -117.9
+     - -50.6
+
+The slow setup WNS of the flow is the flow SDC's ``scan_enable`` check into slices 1 and 6, which
+every sign-off mode holds by case analysis.
+
+.. list-table:: Before and after, sign-off run and own checks
+   :header-rows: 1
+
+   * - item
+     - c2260ae (24 um spine)
+     - aab2a80 (40 um spine)
+   * - func setup, sign-off, SS
+     - -870 ps
+     - -262 ps
+   * - worst hold, sign-off
+     - -313 ps (shift, FF)
+     - -120 ps (shift, SS)
+   * - slew misses at SS
+     - 110, worst 1,191 ps
+     - 59, worst 475 ps
+   * - port register skew at SS
+     - 108 ps (143 registers over)
+     - 69 ps (70 registers over)
+   * - clock slew at TT
+     - 146 ps, 34 pins over
+     - 145 ps, 13 pins over
+   * - top register skew (own check, SS)
+     - 207.2 ps
+     - 261.2 ps
+   * - ``u_slice_7`` shift offset
+     - +391.9 ps
+     - +21.2 ps
+   * - routing markers after two passes
+     - 2,483
+     - 2,053
+   * - LVS shorts
+     - 91
+     - 82
+   * - flat timing, func setup
+     - -176.5 ps
+     - +5.7 ps
+   * - flat timing, worst hold
+     - -108.6 ps (shift)
+     - -116.5 ps (func)
+   * - IR drop, func (limit 2.1%)
+     - 2.92% VDD, one point a pin
+     - see the sign-off figures
+   * - hold buffers (own check, with the top's chains)
+     - not counted then
+     - 10.73%
+   * - shift simulation
+     - 54 of 54
+     - 54 of 54
+
+The tree that the balancing step left within half a buffer of its target at placement spread again
+after routing (795.8 to 1,057.0 ps at SS in the own check). The step measures on placement
+estimates with the clock wires taken as M5, and the delay chains it adds under clock gates make the
+gated branches late once they are routed. A balance on the global routes, or after extraction as an
+ECO, is the next step. The markers sit where the shared logic is dense (x = 350 to 600 um) and in the
+west strip, so the wider spine cut the global routing time but not the pin-access markers. Spreading
+the centre logic is the next step for routing.
 
 Not checked
 -----------

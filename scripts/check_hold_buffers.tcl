@@ -13,8 +13,9 @@ if {[info exists ::env(TOP_ODB)]} {
 set misses 0
 
 # Measure the hold buffers of one level
-# repair_timing -hold names every buffer that it inserts hold<n>, and nothing else in the flow
-# uses that prefix, so the buffers are found by name. Macros, well taps and fillers are not
+# repair_timing -hold names every buffer that it inserts hold<n>, and the top's own hold chains
+# are named cts_hold_delay_<n>, so the buffers are found by name. Delay chains on clock pins are
+# clock buffers and not counted. Macros, well taps and fillers are not
 # counted as standard-cell area.
 proc check_level {level path} {
   global limit_pct misses
@@ -44,7 +45,7 @@ proc check_level {level path} {
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+    if {[regexp {(^|/)(hold[0-9]+|cts_hold_delay_[0-9]+)$} [$inst getName]]} {
       set hold_area [expr {$hold_area + $area}]
       incr hold_count
       dict incr masters [$master getName]
