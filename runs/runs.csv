@@ -34,3 +34,6 @@ top_routed,cqi_top,clock tree (hold at fast),-599.6,-2712.3,-14.7,,,5646.2,41072
 top_routed,cqi_top,global route (repair_design only; hold at fast),-612.9,-99860.9,-391.4,grt 0,,,,afd0022 + uncommitted flow
 top_routed,cqi_top,two routing passes and fill (extracted; hold at fast),-572.8,-104825.0,-313.2,grt 0,2483,5713.3,41293,afd0022 + uncommitted flow
 top_signoff,cqi_top,whole sign-off run (SIGNOFF FAIL),-870.4,,-312.8,grt 0,2483,5713.3,41293,c2260ae
+top_spine_routed,cqi_top,tree built and balanced (placement estimates; hold at fast),-670.2,-3698.2,-39.5,,,,,b7b8e17
+top_spine_routed,cqi_top,global route (repair_design only; hold at fast),-613.5,-47588.1,-55.2,grt 0,,,,b7b8e17
+top_spine_routed,cqi_top,two routing passes and fill (extracted; hold at fast),-577.8,-19333.0,-50.6,grt 0,2053,5692.2,42031,aab2a80

@@ -150,4 +150,10 @@ the centre logic is the next step for routing.
 Not checked
 -----------
 
-NOTCHECKED
+Detailed routing did not run to the end, and no ECO ran on the routed top. Setup and hold were not
+repaired after global routing: setup repair there stalled for over 12 minutes in its first pass,
+and hold repair ran for over 30 minutes without ending, because each buffer rebuilt the dirty
+global routes (logs kept as ``5_route_stalled.log`` and ``5_route_hold_stalled.log`` under the
+build folder, not committed). The clock tree was balanced on placement estimates only. The whole
+sign-off runs read the crossing entry of the earlier layout for the chains' ``scan_out`` ports; the
+entry was corrected afterwards and checked by ``signoff run --only crossings``.
