@@ -162,14 +162,21 @@ of its own sign-off run.
      - 0.038%
      - 0.3%
    * - top
-     - both
-     - not run
-     - not run
-     - not run
+     - ``func``
+     - 171.04 mW
+     - 1.617%
+     - 1.845%
+     - 2.1%
+   * - top
+     - ``shift``
+     - 68.05 mW
+     - 0.664%
+     - 0.757%
      - 2.1%
 
-The slice figures come from the routed slice of the scan-stitched netlist. They are estimates, because
-the SRAMs' power is only the stated figures. The top has no routed database yet.
+The slice figures come from the routed slice of the scan-stitched netlist, and the top's from the
+whole sign-off runs of the routed top of aab2a80, in which each slice counts with its own run. They
+are estimates, because the SRAMs' power is only the stated figures.
 
 Scan shift simulation
 ---------------------

@@ -131,7 +131,7 @@ every sign-off mode holds by case analysis.
      - -116.5 ps (func)
    * - IR drop, func (limit 2.1%)
      - 2.92% VDD, one point a pin
-     - see the sign-off figures
+     - 1.62% VDD, 1.84% VSS (171.0 mW)
    * - hold buffers (own check, with the top's chains)
      - not counted then
      - 10.73%
@@ -146,6 +146,25 @@ gated branches late once they are routed. A balance on the global routes, or aft
 ECO, is the next step. The markers sit where the shared logic is dense (x = 350 to 600 um) and in the
 west strip, so the wider spine cut the global routing time but not the pin-access markers. Spreading
 the centre logic is the next step for routing.
+
+Whole sign-off runs
+-------------------
+
+``signoff run signoff/cqi_top.toml --record`` and the same with ``-D variant=shift -D
+slice_run=build/signoff/cqi_slice_shift``, on this database (6 cores each, side by side, about 85
+minutes) gave SIGNOFF FAIL in both. Passed: lock, size, design, structure, equiv, coverage, bench
+(20 of 20), gatesim (24 of 24), placement, rtl, parasitics, corners, grid, macros, exceptions, sdc,
+constrained, mutants and goals. Power and IR met their limits in both workloads, and failed only on
+rows of ``signoff/pending`` that the runs no longer needed, as did levels. Crossings failed on the
+chains' ``scan_out`` ends (see below). Open: slack, electrical, clocks, routing, drc and lvs.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.26198 ns (at least 0), u_core_bridge/reg_addr[2]$_DFFE_PP_/QN to u_job_control/reg_rdata[1]$_SDFFE_PN0P_/D; 647 of 14077 endpoints miss
+   fail hold/shift/SS: -0.1202 ns (at least 0), ahb_hwdata[24] to u_core_bridge/hold_wdata[24]$_DFFE_PP_/D; 136 of 14072 endpoints miss
+   fail port_skew/func/SS/core_clk: 0.068836 ns (at most 0.04715); 70 of 202 port registers over
+   drop/VDD pass 1.6173 % (at most 2.1)     drop/VSS pass 1.8447 % (at most 2.1)       func, 171.0 mW
+   drop/VDD pass 0.66357 % (at most 2.1)    drop/VSS pass 0.75743 % (at most 2.1)      shift, 68.1 mW
 
 Not checked
 -----------

@@ -51,7 +51,7 @@ its commit message.
 | shift simulation | all 54 chains, four phases, final netlists | 54 of 54 pass, capture and second load clean | `make shift-sim`, same |
 | clock trees | skew at most 94 ps, slices within 47 / 250 ps of the top | slice 28.2 ps; top 261.2 ps, slices up to 85.8 ps late in func: open; shift offsets pass | `make check-clock-tree`, aab2a80 |
 | static IR drop, slice | 0.3% at simulated power | func 0.209% (20.6 mW), shift 0.046% (8.5 mW) | slice sign-off runs, 1606c28 |
-| static IR drop, top | 2.1% at simulated power | pass in both workloads (figures in `runs/top_spine_routed.rst`) | top sign-off runs, aab2a80 |
+| static IR drop, top | 2.1% at simulated power | func 1.845% (171.0 mW), shift 0.757% (68.1 mW); pass | top sign-off runs, aab2a80 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (top); pass on the slice | `make test`, slice sign-off runs |
 | coverage | 90% of lines and branches | 99.56% lines, 99.01% branches | top coverage in `make test` |
 | four-state reset simulation | no unknown control output after reset | pass, and fails on a lost reset | `make reset-xcheck` |
