@@ -289,7 +289,7 @@ eco-top: route-top
 # Repair again on the extracted wires of the ECO's routing, and route again
 mend-top: eco-top
 	$(STAGE) $(TOP_DIR)/5_mend.stamp -o $(TOP_DIR)/5_mend.odb \
-	  $(TOP_DIR)/5_eco.odb $(TOP_ROUTE_INPUTS) flow/cqi_top/mend.tcl flow/cqi_top/hold.tcl \
+	  $(TOP_DIR)/5_eco.odb $(TOP_ROUTE_INPUTS) flow/cqi_top/mend.tcl flow/cqi_top/spef_drop.py flow/cqi_top/hold.tcl \
 	  flow/cqi_top/port_nets.tcl $(TOP_MODE_TCL) $(ROUTE_TCL) -- \
 	  $(call openroad_run,cqi_top,flow/cqi_top/mend.tcl,5_mend,SDC_FILE=$(TOP_FLOW_SDC))
 
