@@ -26,7 +26,7 @@ jitter and pin-to-pin skew inside the uncertainty that the block was signed off 
      - 417.9, 0 (south)
      - 943 ps
      - 30 / 8 ps
-     - 615 / 382 ps
+     - 615 / 383 ps
    * - ``fab_clk``
      - 417.8, 226.5 (north)
      - 2,500 ps
@@ -36,11 +36,11 @@ jitter and pin-to-pin skew inside the uncertainty that the block was signed off 
      - 418.0 to 418.3, 0 (south)
      - 5,000 ps, rising 1,250 ps apart
      - 30 / 8 ps
-     - 629 / 390 (``scan_clk0``) ps
+     - 630 / 391 (``scan_clk0``) ps
 
 ``core_clk`` and ``fab_clk`` are asynchronous, and no path between them needs their phase. The
 insertion delays are the mean arrivals at the top's registers on the routed top of the flow of
-commit 8b27b34 (``make check-clock-tree``, which passes on it: skew 49.6 ps at SS over the
+commit 09e0056 (``make check-clock-tree``, which passes on it: skew 49.1 ps at SS over the
 ``core_clk`` registers). They may still move, because the top's timing is still open. The block's Liberty view carries them
 in its port arcs, and its port budgets count from them, so your own paths to and from the block
 need no further allowance for the block's tree. The slices are balanced against the top inside the
@@ -148,7 +148,6 @@ and short excerpts are kept in ``runs/``.
 Open items
 ----------
 
-The block is not yet signed off at the top level. Setup and hold (one scan input into
-``u_slice_4``), the slew limit at the top's long-wire repeaters and flat timing in func and capture
-are still open, and the figures in these notes may move with them. The README and ``signoff/pending`` list each open item with its
+The block is not yet signed off at the top level. Setup (-11.4 ps at SS) and hold on one scan
+input into ``u_slice_4`` (-20.2 ps at SS in shift) are still open, and the figures in these notes may move with them. The README and ``signoff/pending`` list each open item with its
 figure.

@@ -4,11 +4,10 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 has not been made. The slice is signed off, and the top is not: its setup and hold
-(one scan input) and the slew limit at its long-wire repeaters are still open, as listed below.
-The figures in these notes come from the top of the flow of commit 8b27b34, signed off on commit
-77627b4, and the slice built at commit 1606c28, whose netlist and placement the later commits leave
-unchanged.
+Release 1.0 has not been made. The slice is signed off, and the top is not: its setup and its
+hold on one scan input are still open, as listed below. The figures in these notes come from the
+top of the flow of commit 09e0056, whose whole sign-off runs ran on that commit's tree, and the
+slice built at commit 1606c28, whose netlist and placement the later commits leave unchanged.
 
 Signed off
 ~~~~~~~~~~
@@ -27,16 +26,19 @@ Figures
      - top
    * - setup at SS
      - +5.7 ps
-     - -33.8 ps (152 endpoints)
+     - -11.4 ps (57 endpoints)
    * - hold, worst corner
      - +6.8 ps
-     - -65.0 ps (shift, SS, one endpoint)
+     - -20.2 ps (shift, SS, one endpoint; met at FF)
+   * - slew
+     - pass
+     - pass, worst 281.4 ps against 320 ps
    * - clock skew at SS
      - 28.2 ps
-     - 49.6 ps, insertion 615 ps
+     - 49.1 ps, insertion 615 ps
    * - hold buffers
      - 2.52%
-     - 8.85%
+     - 9.29%
    * - static IR drop
      - 0.209% func, 0.046% shift
      - 1.85% func, 0.76% shift
@@ -44,7 +46,7 @@ Figures
      - clean
      - 0 markers; DRC (391 of 1,955 windows), LVS and routing pass
    * - shift simulation
-     - 54 of 54 chains through the whole block (1,257 s)
+     - 54 of 54 chains through the whole block (1,077 s, netlists of the flow of 09e0056)
      -
 
 Open items
@@ -62,6 +64,7 @@ hand-off views under ``build/handoff/``, and ``make handoff-excerpts`` the short
 ``runs/``.
 
 ``make signoff`` has not yet been run end to end from a clean checkout. On this machine the top's
-stages of the flow of 8b27b34 took about 3 hours 10 minutes from placement to GDS (placement 10
-minutes, tree 6 and repair 22 at 6 threads, routing 86 at 7, ECO 60 and finish 8 at 12), and the
-two whole sign-off runs of the top 86 minutes side by side at 6 cores each.
+stages of the flow of 09e0056 took about 4 hours 5 minutes from placement to GDS (placement 10
+minutes, tree 6 and repair 22 at 6 threads, routing 86 at 7, ECO 60, second repair stage 55 and
+finish 8 at 12), and the two whole sign-off runs of the top 73 minutes side by side at 6 cores
+each.

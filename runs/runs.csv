@@ -49,3 +49,6 @@ top_stitch_eco,cqi_top,ECO trial on the routed top of 05dbe77 (partial sign-off;
 top_stitch_eco,cqi_top,tree repair (placement estimates; sign-off modes: func setup at SS; hold at fast),-17.5,-197.1,0.9,,,,,8b27b34
 top_stitch_eco,cqi_top,ECO after balancing (extracted; sign-off modes: func setup at SS; hold at fast),-61.6,-3899.8,-31.0,grt 0,0,,,8b27b34
 top_stitch_eco,cqi_top,whole sign-off runs func and shift (extracted; func setup at SS; hold at SS in shift),-33.8,-889.5,-65.0,grt 0,0,5710.6,41356,8b27b34
+top_mend,cqi_top,second repair stage first run: own extraction of its routes (func setup at SS; hold at SS in shift),-16.5,-523.1,-20.1,,0,,,2d0f93b
+top_mend,cqi_top,second repair stage with detours and useful skew: own view before routing (func setup at SS; hold at SS in shift),2.9,0.0,18.6,,,,,09e0056
+top_mend,cqi_top,whole sign-off runs func and shift (extracted; func setup at SS; hold at SS in shift),-11.4,-305.4,-20.2,,0,5760.8,41928,09e0056

@@ -15,24 +15,24 @@ The picture is the routed slice of commit 1606c28, drawn by the slice's finishin
 without the release bars (`signoff run signoff/cqi_slice.toml`, func and `-D variant=shift`, each
 also with `--release`, on commit 9a1ab1a's RTL and the slice built at 1606c28, whose netlist and
 placement are unchanged since). The top was rebuilt from its placement on the flow of commit
-8b27b34: scan stitching that keeps synchronizer first stages away from lockup latches, the clock
-tree and routing of 05dbe77, and an ECO that balances the clock on the extracted wires at both
-corners and repairs on placement estimates for the nets it changes (`runs/top_stitch_eco.rst`).
-Both whole sign-off runs of the top on commit 77627b4 pass 27 checks each, DRC (391 of 1,955
-windows), LVS, routing, crossings, clocks, power, IR, gate-level simulation and equivalence among
-them, and leave two open: slack (setup -33.8 ps at SS, hold -65.0 ps at SS on one scan input) and
-electrical (12 pins over the slew limit). The shift run's verdict is SIGNOFF OPEN; the func run's
-is SIGNOFF FAIL, because its record check compared it with the func figures of an older top in
-`runs/signoff.csv`; a run with `--only slack --record` to renew them had not finished at landing. The project's clock-tree
-check now passes at both levels in every mode (top `core_clk` skew 49.6 ps at SS, limit 94 ps).
-The open items are in `signoff/pending` and below.
+8b27b34 (`runs/top_stitch_eco.rst`), and a second repair stage after its ECO (flow of 09e0056,
+`runs/top_mend.rst`) repairs again on the ECO's extracted routes: it sends the scan nets that ran
+over a slice along the die's edge through the spine, gives early accumulator registers a
+clock-pin delay, and routes again. Both whole sign-off runs of the top on the tree of commit
+09e0056 pass 27 checks each, DRC (391 of 1,955 windows), LVS, routing, crossings, clocks, power,
+IR, gate-level simulation and equivalence among them; every electrical item passes (no pin over
+the slew limit, worst 281.4 ps). Slack stays open: setup -11.4 ps at SS in func and capture
+(57 endpoints) and hold -20.2 ps at SS in shift on one scan input. Both verdicts read SIGNOFF
+FAIL, only because the electrical check found nothing under its pending row, which is now
+removed; with it gone the slack row is the only open item. The project's clock-tree, hold-buffer,
+chain and Vt-share checks pass on these databases. The open items are in `signoff/pending` and below.
 Each figure names the commit and run that produced it. `make test`, the command that CI runs,
 passed 9 of 9 checks on the tree of commit a56e1e3 (25 min 52 s at 2 threads, in an empty build
 folder).
 
 ![Routed cqi_top, 846.7 x 226.5 um: eight slices in two rows about the spine](doc/images/cqi_top_routed.png)
 
-The top's picture is the routed top of the flow of 8b27b34, drawn by its finishing stage and
+The top's picture is the routed top of the flow of 09e0056, drawn by its finishing stage and
 reduced with `convert`. The placement and congestion of the spine before and after the
 spreading are in `doc/images/cqi_top_placement_*.png` and `doc/images/cqi_top_congestion_*.png`.
 
@@ -49,21 +49,21 @@ test, named in its commit message.
 | job length | 1,195 I + 800 = 58,160 cycles | 57,764 cycles | same |
 | SINR error of the formats, -6.7 to 30 dB | none stated | RMS 0.028 dB, worst 0.27 dB | `runs/model_sinr_error.rst` |
 | slice cells | planned 24,000, size bar 72,000 | 59,876 synthesized, 61,959 routed | 1606c28, `runs/slice_scan_routing.rst` |
-| top cells, own logic | planned 14,000, size bar 42,000 | 29,941 synthesized, 41,356 routed | flow of 8b27b34, `make check-vt-share` |
+| top cells, own logic | planned 14,000, size bar 42,000 | 29,941 synthesized, 41,928 routed | flow of 09e0056, `make check-vt-share` |
 | slice setup and hold, sign-off | 3 modes, SS with 5% OCV, hold also at FF | setup +5.7 ps, hold +6.8 ps; pass | slice sign-off runs on 9a1ab1a's RTL (slice of 1606c28) |
-| top setup and hold | the same | setup -33.8 ps (func and capture, SS, 152 endpoints, register read path), hold -65.0 ps (shift, SS; -37.0 ps TT, -17.4 ps FF; one scan input into `u_slice_4`); func hold met at every corner; open (before: -64.1 ps, -102.2 ps) | top whole sign-off runs, func and shift, commit 77627b4 (flow of 8b27b34) |
+| top setup and hold | the same | setup -11.4 ps (func and capture, SS, 57 endpoints, TNS -305 ps, accumulators of `u_mi_combine`), hold -20.2 ps (shift, SS; -5.2 ps TT, met at FF; one scan input into `u_slice_4`); func hold met at every corner (+4.6 ps at FF); open (before the second repair stage: -33.8 ps, -65.0 ps) | top whole sign-off runs, func and shift, tree of commit 09e0056 |
 | flat timing of the block | closed in 3 modes, slow and fast | shift passes on the final netlists and wires of both levels (setup +127.2 ps, hold +11.5 ps at SS and +3.7 ps at FF; 2,338 s); func was killed for memory beside the two whole sign-off runs and rerun, and neither it nor capture had finished when this was written: open | `make flat-timing`, flow of 8b27b34 |
 | slice DRC, LVS, electrical, clocks | clean | pass (DRC on 40 of 200 windows) | slice sign-off runs, 1606c28 |
-| top routing | clean | 0 markers: routing stage after seven iterations (1 h 11 min 53 s on 7 threads), the ECO's full reroute after seven (41 min 11 s on 12 threads); routing, LVS and DRC (391 of 1,955 windows) pass in both whole runs | `runs/top_stitch_eco.rst`, whole runs of 77627b4 |
+| top routing | clean | 0 markers: routing stage after seven iterations (1 h 11 min 53 s on 7 threads), the ECO's full reroute (41 min 11 s on 12 threads), the second repair stage's full reroute (31 min 48 s on 12 threads); routing, LVS and DRC (391 of 1,955 windows) pass in both whole runs | `runs/top_stitch_eco.rst`, `runs/top_mend.rst`, whole runs of 09e0056 |
 | slice outline | 53% utilization, about 2:1 | 195.7 x 92.1 um (18,017.7 um2), 53.0%, aspect 2.13 | `scripts/check_outline.tcl`, 2_floorplan of 1606c28 |
 | top outline | plan: 510 to 610 x 205 um | 846.7 x 226.5 um (191,807.5 um2), spine 40.2 um | 2_floorplan of aab2a80 |
-| SLVT share | at most 35% of cells | slice 20.4%, top 15.5%, block 20.1% | `make check-vt-share`, routed slice of 1606c28 and top of 8b27b34 |
-| hold buffers | under 10% of cell area | slice 2.52%, top 8.85% (6,928 buffers); pass | `make check-hold-buffers`, same |
+| SLVT share | at most 35% of cells | slice 20.4%, top 15.5%, block 20.0% | `make check-vt-share`, routed slice of 1606c28 and top of 09e0056 |
+| hold buffers | under 10% of cell area | slice 2.52%, top 9.29% (7,340 buffers); pass | `make check-hold-buffers`, same |
 | scan chains | 6 a level, within 5%, lockups at clock changes | slice 809 to 810, top 1,014 to 1,018, 2 lockups, no synchronizer first stage before a lockup or at a chain end, each top chain ending on `u_cqi_select/g_curve[k].entry[0]`; pass; sign-off's crossings pass in both whole runs | `make check-chains`, same |
-| shift simulation | all 54 chains, four phases, final netlists | 54 of 54 pass on the netlists of the flow of 8b27b34 with the tester-sequence monitor (1,257 s); with fast-corner delays on the clock and scan paths 54 of 54 on aab2a80 | `make shift-sim`, same; `make shift-sim-sdf` |
-| clock trees | skew at most 94 ps, slices within 47 / 250 ps of the top | slice 28.2 ps; top `core_clk` 49.6 ps at SS (588.6 to 638.2 ps, mean 614.5 ps) and 38.6 ps at FF, `scan_clk0` 62.2 and 78.9 ps, `fab_clk` 52.9 and 33.2 ps; slices 1.8 to 24.3 ps after the top's mean in func; pass (before: 145.2 ps) | `make check-clock-tree`, same |
+| shift simulation | all 54 chains, four phases, final netlists | 54 of 54 pass on the netlists of the flow of 09e0056 with the tester-sequence monitor (1,077 s); with fast-corner delays on the clock and scan paths 54 of 54 on aab2a80 | `make shift-sim`, same; `make shift-sim-sdf` |
+| clock trees | skew at most 94 ps, slices within 47 / 250 ps of the top | slice 28.2 ps; top `core_clk` 49.1 ps at SS (589.1 to 638.2 ps, mean 615.4 ps) and 39.3 ps at FF, `scan_clk0` 62.0 and 79.7 ps, `fab_clk` 52.9 and 33.4 ps; slices 5.0 to 23.4 ps after the top's mean in func at SS; pass | `make check-clock-tree`, routed top of 09e0056 |
 | static IR drop, slice | 0.3% at simulated power | func 0.209% (20.6 mW), shift 0.046% (8.5 mW) | slice sign-off runs, 1606c28 |
-| static IR drop, top | 2.1% at simulated power | func 1.62% VDD, 1.85% VSS; shift 0.66%, 0.76%; pass | top whole sign-off runs of 77627b4 |
+| static IR drop, top | 2.1% at simulated power | func 1.62% VDD, 1.85% VSS (171.2 mW); shift 0.66%, 0.76% (68.1 mW); pass | top whole sign-off runs of 09e0056 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (top); pass on the slice | `make test`, slice sign-off runs |
 | coverage | 90% of lines and branches | 99.56% lines, 99.01% branches | top coverage in `make test` |
 | four-state reset simulation | no unknown control output after reset | pass, and fails on a lost reset | `make reset-xcheck` |
@@ -78,15 +78,19 @@ count. The wider slice makes the top about 847 um wide instead of the planned 51
 The open sign-off items are listed in `signoff/pending`, the project's own checks among them under
 keys without a colon. In short:
 
-* The top's timing, open in both whole runs of 77627b4 and read the same in the flow on the
-  extracted wires of the ECO's routing: func setup -33.8 ps at SS on the register read path (`u_core_bridge/reg_addr[3]` to
-  `u_job_control/reg_rdata[25]`), whose capture clock is about 85 ps early within the tree's skew;
-  shift hold -65.0 ps at SS where `scan_in[25]` reaches `u_slice_4/scan_in[1]` over one 52 fF wire
-  with 374 ps of slew; and 12 pins over the 320 ps slew limit at SS (9 in the flow), all inputs of
-  long-wire repeaters, worst `wire18720/A` at 594.5 ps. The ECO's own view at its end had setup
-  -16.7 ps and no hold or slew miss, so its estimates of the nets it changed fell short of the
-  routed wires (`runs/top_stitch_eco.rst`). The next step is a second, incremental ECO round on
-  the extracted wires of the first, and useful skew for the early capture registers.
+* The top's timing, open in both whole runs of 09e0056 and read the same by the second repair
+  stage on its own extraction of its routes: func and capture setup -11.4 ps at SS on 57
+  endpoints, all accumulators of `u_mi_combine/g_subband[4]` launched from
+  `u_mi_combine/word_address[0]`, which the stage's view before routing had at +2.9 ps or better
+  (its useful-skew step lifted the other accumulators, and hold repair then took 9 ps of that
+  margin); shift hold -20.2 ps at SS and -5.2 ps at TT, met at FF, where `scan_in[25]` reaches
+  `u_slice_4/scan_in[1]` over one 52 fF wire, which the stage's view before routing had above
+  35 ps; why it read that path at least 55 ps better than the routes was not found
+  (`runs/top_mend.rst`). The next step is a last ECO on the extracted routes of this stage that
+  delays the `g_subband[4]` accumulators' clocks and adds hold delay in front of `wire2058`, with
+  every changed net timed from its own extracted or estimated wire.
+* The slew limit, open before this stage at 12 long-wire repeater inputs along the die's south
+  edge, now passes in both whole runs (worst 281.4 ps).
 * A threshold-voltage swap stage after the ECO was tried and dropped: ASAP7's flavors differ in their
   pin shapes, and the swapped cells left 247 nets open in sign-off's LVS.
 * Flat timing of the block: the shift mode passes (hold +3.7 ps at FF, where the top's abstract
