@@ -115,7 +115,7 @@ keys without a colon. In short:
 | `make flow` | synthesis, floorplan, power grid, scan swap and placement of both levels, with timing reports and pictures |
 | `make gds-slice` | clock tree, routing, hold ECO, fill and GDS of the slice |
 | `make final-views-slice` | the slice's LEF and Liberty from the routed slice, one corner per session |
-| `make gds-top` | the top's placement, clock trunk and tree, repair in the sign-off modes, routing, ECO and GDS |
+| `make gds-top` | the top's placement, clock trunk and tree, repair in the sign-off modes, routing, ECO, a second repair on the ECO's extracted routes, and GDS |
 | `make handoff` | the hand-off views of both levels under `build/handoff/` from their final databases and sign-off runs |
 | `make image-congestion-top` | the top's placement by unit and its global-routing congestion |
 | `make check-targets`, `make check-chains`, `make check-clock-tree` | the project's own target checks on the latest databases |
