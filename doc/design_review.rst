@@ -185,9 +185,13 @@ new floorplan before the first full run of it, and on that run's tree stage.
        splits the bus registers' shift gap between SS and FF and hangs the lockup latches by their
        falling edge: ``make check-clock-tree`` passes there (``core_clk`` 49.6 ps at SS, 38.6 ps at
        FF; ``scan_clk0`` 62.2 and 78.9 ps; every slice within 24.3 ps of the top's mean). Setup
-       still misses by about 30 ps on paths whose capture clock is 70 to 85 ps early within that
-       skew, which balance alone does not fix.
-     - tree stage logs (``runs/top_gate_copies.rst``), ``runs/top_stitch_eco.rst``
+       still missed by about 30 ps on paths whose capture clock is 70 to 85 ps early within that
+       skew, which balance alone does not fix. The second repair stage (flow of 09e0056) delays
+       the clock pins of 78 such capture registers by one buffer each; the check still passes
+       (``core_clk`` 49.1 ps at SS), and setup misses by 11.4 ps on the accumulators that the
+       stage's view had above its margin.
+     - tree stage logs (``runs/top_gate_copies.rst``), ``runs/top_stitch_eco.rst``,
+       ``runs/top_mend.rst``
    * - C2
      - ``insert_buffer`` in a session whose detailed placer has not yet run stops with a
        floating-point exception, so the clock retrim on the global routes crashed.

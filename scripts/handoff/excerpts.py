@@ -68,6 +68,12 @@ def main():
         excerpt.write_text("\n".join(lines) + "\n")
         print(f"excerpts: wrote {excerpt} ({len(lines)} lines)")
 
+        # The manifest as written, behind a line that names its generator
+        copy = out_dir / f"handoff_{level}_manifest.tsv"
+        copy.write_text("\n".join([f"# Copied by scripts/handoff/excerpts.py (make handoff-excerpts) from "
+                                   f"{source / 'manifest.tsv'}; do not edit, run it again.", *manifest]) + "\n")
+        print(f"excerpts: wrote {copy} ({len(manifest)} lines)")
+
 
 if __name__ == "__main__":
     main()

@@ -52,7 +52,7 @@ test, named in its commit message.
 | top cells, own logic | planned 14,000, size bar 42,000 | 29,941 synthesized, 41,928 routed | flow of 09e0056, `make check-vt-share` |
 | slice setup and hold, sign-off | 3 modes, SS with 5% OCV, hold also at FF | setup +5.7 ps, hold +6.8 ps; pass | slice sign-off runs on 9a1ab1a's RTL (slice of 1606c28) |
 | top setup and hold | the same | setup -11.4 ps (func and capture, SS, 57 endpoints, TNS -305 ps, accumulators of `u_mi_combine`), hold -20.2 ps (shift, SS; -5.2 ps TT, met at FF; one scan input into `u_slice_4`); func hold met at every corner (+4.6 ps at FF); open (before the second repair stage: -33.8 ps, -65.0 ps) | top whole sign-off runs, func and shift, tree of commit 09e0056 |
-| flat timing of the block | closed in 3 modes, slow and fast | shift passes on the final netlists and wires of both levels (setup +127.2 ps, hold +11.5 ps at SS and +3.7 ps at FF; 2,338 s); func was killed for memory beside the two whole sign-off runs and rerun, and neither it nor capture had finished when this was written: open | `make flat-timing`, flow of 8b27b34 |
+| flat timing of the block | closed in 3 modes, slow and fast | shift passes on the final netlists and wires of both levels (setup +132.9 ps, hold +19.0 ps at SS and +6.9 ps at FF; 1,944 s), where the top's abstract view of the slice reads -20.2 ps at SS on the scan input into `u_slice_4`; the func and capture sessions had printed nothing after linking when this was written, more than 50 minutes in: open | `make flat-timing` (one mode a session, side by side), flow of 09e0056 |
 | slice DRC, LVS, electrical, clocks | clean | pass (DRC on 40 of 200 windows) | slice sign-off runs, 1606c28 |
 | top routing | clean | 0 markers: routing stage after seven iterations (1 h 11 min 53 s on 7 threads), the ECO's full reroute (41 min 11 s on 12 threads), the second repair stage's full reroute (31 min 48 s on 12 threads); routing, LVS and DRC (391 of 1,955 windows) pass in both whole runs | `runs/top_stitch_eco.rst`, `runs/top_mend.rst`, whole runs of 09e0056 |
 | slice outline | 53% utilization, about 2:1 | 195.7 x 92.1 um (18,017.7 um2), 53.0%, aspect 2.13 | `scripts/check_outline.tcl`, 2_floorplan of 1606c28 |
@@ -93,10 +93,11 @@ keys without a colon. In short:
   edge, now passes in both whole runs (worst 281.4 ps).
 * A threshold-voltage swap stage after the ECO was tried and dropped: ASAP7's flavors differ in their
   pin shapes, and the swapped cells left 247 nets open in sign-off's LVS.
-* Flat timing of the block: the shift mode passes (hold +3.7 ps at FF, where the top's abstract
-  view of the slice reads -17.4 ps on the scan input into `u_slice_4`); func was killed for memory
-  beside the two whole sign-off runs, and the func and capture sessions started after it had not
-  finished at landing.
+* Flat timing of the block: the shift mode passes on the databases of 09e0056 (hold +6.9 ps at
+  FF, +19.0 ps at SS, where the top's abstract view of the slice reads -20.2 ps on the scan input
+  into `u_slice_4`, so that miss lies in how the slice's abstract view models that pin); the func and
+  capture sessions have not finished on either of the last two tops, the last time after more than
+  70 minutes with no output after linking.
 * `slice_control` still arms its check on one edge of reset, because the same change there altered
   its synthesized logic; its check holds in every state.
 * Four mutants survive that no legal stimulus at the ports can observe, as argued in
