@@ -97,7 +97,7 @@ keys without a colon. In short:
   FF, +19.0 ps at SS, where the top's abstract view of the slice reads -20.2 ps on the scan input
   into `u_slice_4`, so that miss lies in how the slice's abstract view models that pin); the func and
   capture sessions have not finished on either of the last two tops, the last time after more than
-  70 minutes with no output after linking.
+  50 minutes with no output after linking.
 * `slice_control` still arms its check on one edge of reset, because the same change there altered
   its synthesized logic; its check holds in every state.
 * Four mutants survive that no legal stimulus at the ports can observe, as argued in
