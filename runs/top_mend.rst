@@ -150,7 +150,7 @@ Whole sign-off runs (tree of 09e0056)
 
 Commands: ``signoff run signoff/cqi_top.toml -j 6 --record`` and ``signoff run signoff/cqi_top.toml
 -D variant=shift -D slice_run=build/signoff/cqi_slice_shift --out build/signoff/cqi_top_shift -j 6
---record``, side by side (73 minutes each). The func run started 40 s before commit 09e0056 was
+--record``, side by side (73 minutes each). Both runs started in the 70 s before commit 09e0056 was
 written, on the same file contents.
 
 * 27 checks pass in each: DRC (391 of 1,955 windows), LVS, routing, crossings, clocks (port-register
