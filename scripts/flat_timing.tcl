@@ -120,9 +120,22 @@ foreach corner $corners {
 }
 
 # Read the top's constraints with the built tree
+# The false paths are held back until the scan flops' clocks are counted below: with the scan
+# flops' unselected-input exceptions in place, that count (the clock arrival at every register,
+# read from the path tags, which carry the exceptions) ran for over 90 minutes in func on the flat
+# netlist of 09e0056 without an end, and the whole func session takes about 8 minutes with them
+# held back. The arrivals and the port budgets do not depend on the false paths, which are all set
+# before the first report.
 set ::clock_tree_built 1
 set ::abstract_view 0
+set held_false_paths {}
+rename ::set_false_path ::set_false_path_now
+proc ::set_false_path {args} {
+  lappend ::held_false_paths $args
+}
 read_sdc constraints/cqi_top.sdc
+rename ::set_false_path {}
+rename ::set_false_path_now ::set_false_path
 
 # Free the clock gates' SE pins in shift, with the muxes and scan flops still held
 if {$mode eq "shift"} {
@@ -145,6 +158,12 @@ foreach pin $clock_pins {
   }
 }
 puts "UNCLOCKED $mode $unclocked [llength $clock_pins]"
+
+# Set the false paths held back
+foreach arguments $held_false_paths {
+  sta::set_false_path {*}$arguments
+}
+puts "False paths set: [llength $held_false_paths]"
 
 # Report each corner
 foreach corner $corners {

@@ -1,0 +1,102 @@
+Last repairs on the routed top: the view built again after each step
+======================================================================
+
+The second repair stage (``runs/top_mend.rst``, flow of 09e0056) left setup at -11.4 ps at SS in
+func and capture and hold at -20.2 ps at SS in shift on ``scan_in[25]`` into ``u_slice_4/scan_in[1]``
+(whole sign-off runs on the tree of 09e0056). This record covers the two stages added after it:
+``flow/cqi_top/touch.tcl`` (``make touch-top``, database ``5_touch``) and
+``flow/cqi_top/retouch.tcl`` (``make retouch-top``, database ``5_retouch``; the finish starts from
+it). Both share ``flow/cqi_top/skew.tcl`` (useful skew and slice-input hold delay, the procedures
+of the second repair stage).
+
+Cause read from the second repair stage
+---------------------------------------
+
+Its view before routing read the ``scan_in[25]`` path at +18.6 ps or better, although hold repair had
+only put two buffers (about 50 ps) on a path that read -65 ps. The routed path's last net is
+``net2057``, from ``wire2058`` at (422, 4) um to the slice pin at (114, 93) um: 304 um of M6 and
+92 um of M5, 51.1 fF, 381 ps of slew at the pin, where the slice's view asks 186.7 ps of hold
+time. The likely cause is that the repair commands estimate again from the placement each net
+whose cells they try to change, and keep that estimate when they take the change back, so that after
+repair the view no longer holds the extracted wire of such a net. The new stages therefore build
+their view again after each step: every net of a new cell, and every net that lost a pin, takes
+the placement estimate; every other net, resized cells' nets among them, keeps its extracted wire
+(``spef_drop.py`` writes the SPEF without the changed nets). The stage reports the view both as the
+repair leaves it and built again: after the first pass's hold repair the two read shift hold
+22.8 ps and 20.5 ps at SS, 12.0 ps and 6.7 ps at FF, and func hold 4.1 ps and 3.3 ps at FF.
+
+First pass (``make touch-top FLOW_THREADS=12``, flow of 2fef148)
+---------------------------------------------------------------
+
+Three runs of the stage stopped before the one recorded here:
+
+* the first in setup repair's rebuffering (RSZ-0074: no tree from the global routes for the QN net
+  of ``u_mi_combine/word_address[0]``, route to 1 of 2 pins); setup repair now runs without
+  rebuffering;
+* the second was stopped in its hold repair: it estimated the nets of resized cells as well, and the estimate
+  of ``net2042``, from the upsized repeater ``wire2043`` at (422, 7) um to ``u_slice_0/scan_in[2]``
+  at (114, 133) um, read 1,687 ps of slew and 559 ps of wire delay. The extracted wire reads the
+  same (434 um of M4 and M3, 91.6 fF): the scan inputs enter at the middle of the south edge and
+  run to every slice from a repeater there, and the slice view gives its pins no slew limit, so
+  no repair splits them. With resized cells keeping their wires this path was the worst left
+  after setup repair (-2.5 ps in func);
+* the third was stopped in its useful-skew step, to add ``split_slice_feeds``: a two-pin net from a cell to a slice
+  pin, longer than 250 um, that ends a setup path under the margin takes a ``BUFx12f`` halfway on
+  the spine's side of the pin (one net: ``net2042``).
+
+The recorded run took 57 min (detailed route 35 min 52 s, 0 markers, peak 21.5 GB). Setup repair
+resized 235 cells (156 of them to another threshold voltage), swapped pins on 53 and cloned 7;
+75 registers took a clock-pin buffer; hold repair inserted 438 buffers, delay chains 50 more and
+18 in front of slice inputs; 773 cells were added or changed.
+
+.. list-table:: Slack of the stage's own view, ps (SS unless named)
+   :header-rows: 1
+
+   * - step
+     - func setup (TNS)
+     - func hold FF
+     - shift hold SS
+     - shift hold FF
+   * - second repair's routes, extracted
+     - -11.4 (-308.2)
+     - 4.1
+     - -20.2
+     - 4.9
+   * - setup repair, view as repair leaves it
+     - -2.5 (-2.5)
+     - 4.1
+     - -20.2
+     - 4.9
+   * - slice feed split, view built again
+     - 6.8 (0.0)
+     - 4.1
+     - -20.2
+     - 4.9
+   * - useful skew
+     - 13.9 (0.0)
+     - 4.1
+     - -20.2
+     - 0.4
+   * - hold repair, view built again
+     - 13.9 (0.0)
+     - 3.3
+     - 20.5
+     - 6.7
+   * - delay chains and slice inputs (before routing)
+     - 13.9 (0.0)
+     - 2.5
+     - 25.5
+     - 8.9
+   * - new routes, extracted
+     - -19.7 (-151.1)
+     - 3.9
+     - 17.4
+     - 6.3
+
+Hold closed on the new routes in every mode. Setup did not: the worst path, from
+``u_core_bridge/reg_addr[3]`` to ``u_job_control/reg_rdata[25]``, read +13.9 ps before routing and
+-19.7 ps after, 31.6 ps of it at one stage (``u_job_control/place10274``, 86.6 ps to 118.2 ps, the
+net behind ``place10275`` growing from 25.7 fF to 32.5 fF). The useful-skew step had refused this
+register (17.1 ps of hold at D from other registers). The ``g_subband[4]`` accumulators read
+-10.8 ps. One pin went over the slew limit: ``touch_slice_delay_120411/A``, 391.6 ps, a hold buffer
+that ``slice_input_hold`` put in front of the new feed repeater, at the end of its 217 um input wire.
