@@ -100,3 +100,80 @@ net behind ``place10275`` growing from 25.7 fF to 32.5 fF). The useful-skew step
 register (17.1 ps of hold at D from other registers). The ``g_subband[4]`` accumulators read
 -10.8 ps. One pin went over the slew limit: ``touch_slice_delay_120411/A``, 391.6 ps, a hold buffer
 that ``slice_input_hold`` put in front of the new feed repeater, at the end of its 217 um input wire.
+
+Second pass (``make retouch-top FLOW_THREADS=12``, flow of 3b84612)
+-------------------------------------------------------------------
+
+The same steps on the first pass's routes, with slew and capacitance repair first (15% and 10%
+margins: 5 slew violations, 5 buffers), a 25 ps setup margin, rebuffering allowed (it ran to the
+end this time: 39 buffers, 342 cells resized, 270 of them to another threshold voltage, pins
+swapped on 115, one clone), and hold repair keeping 20 ps of setup slack. 142 registers took a
+clock-pin buffer, hold repair inserted 99 buffers, delay chains 4 and slice inputs 6; 584 cells
+were added or changed. The stage took 61 min (detailed route 37 min 4 s, 0 markers, peak 21.5 GB).
+
+.. list-table:: Slack of the stage's own view, ps (SS unless named)
+   :header-rows: 1
+
+   * - step
+     - func setup (TNS)
+     - func hold FF
+     - shift hold SS
+     - shift hold FF
+   * - first pass's routes, extracted
+     - -19.7 (-151.1)
+     - 4.2
+     - 17.4
+     - 6.3
+   * - setup repair, view as repair leaves it
+     - 5.5 (0.0)
+     - 3.2
+     - 17.4
+     - 6.3
+   * - setup repair, view built again
+     - -11.7 (-11.7)
+     - 3.1
+     - 17.4
+     - 6.3
+   * - useful skew
+     - -11.7 (-11.7)
+     - 3.1
+     - 11.2
+     - -2.1
+   * - hold repair, view as repair leaves it
+     - -11.7 (-11.7)
+     - 3.1
+     - 25.9
+     - 12.0
+   * - hold repair, view built again
+     - -11.7 (-11.7)
+     - 3.1
+     - 2.0
+     - -4.4
+   * - delay chains and slice inputs (before routing)
+     - -11.7 (-11.7)
+     - 3.1
+     - 25.9
+     - 9.8
+   * - new routes, extracted
+     - -12.3 (-39.7)
+     - 1.6
+     - 18.2
+     - 6.9
+
+The two readings of each repair differ by up to 17 ps of setup and 18 ps of hold, which is the gap
+that the rebuilt view closes. The path that setup repair left, ``u_core_bridge/reg_addr[3]`` to
+``u_job_control/reg_rdata[25]`` (-11.7 ps), goes through ``u_job_control/place10274``, now
+``BUFx12f``, which still takes 111 ps to drive its 27.6 fF wire; the useful-skew step refused that
+register and eight more of ``u_job_control/reg_rdata[*]`` and ``u_ce_link/port_data[4]`` for lack of
+hold slack at D (12.3 to 31.5 ps from other registers, against the 35 ps that a buffer needs).
+On the new routes hold is met in every mode and no pin is over the slew limit; setup misses by
+-12.3 ps on ``u_mi_combine/word_address[0]`` to ``g_subband[12].g_modulation[0].sum[5]`` and by at
+most 4.4 ps on a few of its neighbours (TNS -39.7 ps), accumulators that the useful-skew step had
+delayed in this pass.
+
+Not converging: a full reroute moves single paths by up to 34 ps (first pass: +13.9 ps before
+routing and -19.7 ps after on the same path), and in the second pass the worst path after routing
+was not among those under the 25 ps margin in the useful-skew step, because every signal
+net is routed again. A reroute of only the changed nets over the kept wires was tried on the second repair's
+database (three nets dropped): the detailed router read 71,514 markers at a tenth of its first
+pass and 394,312 at a fifth, and the trial was stopped.
