@@ -36,12 +36,13 @@ jitter and pin-to-pin skew inside the uncertainty that the block was signed off 
      - 418.0 to 418.3, 0 (south)
      - 5,000 ps, rising 1,250 ps apart
      - 30 / 8 ps
-     - 630 / 391 (``scan_clk0``) ps
+     - 630 / 390 (``scan_clk0``) ps
 
 ``core_clk`` and ``fab_clk`` are asynchronous, and no path between them needs their phase. The
 insertion delays are the mean arrivals at the top's registers on the routed top of the flow of
-commit 09e0056 (``make check-clock-tree``, which passes on it: skew 49.1 ps at SS over the
-``core_clk`` registers). They may still move, because the top's timing is still open. The block's Liberty view carries them
+commit 3b84612 (``make check-clock-tree``: ``core_clk`` 615.3 ps at SS and 382.4 ps at FF, with
+92.8 ps of spread at SS, with 295 buffers at register clock pins that delay capture for setup; the
+check fails on ``scan_clk0`` at FF, 98.0 ps of spread against its 94 ps). They may still move, because the top's timing is still open. The block's Liberty view carries them
 in its port arcs, and its port budgets count from them, so your own paths to and from the block
 need no further allowance for the block's tree. The slices are balanced against the top inside the
 block. The four shift clocks must keep their order and spacing at the pins to within the hold

@@ -52,3 +52,7 @@ top_stitch_eco,cqi_top,whole sign-off runs func and shift (extracted; func setup
 top_mend,cqi_top,second repair stage first run: own extraction of its routes (func setup at SS; hold at SS in shift),-16.5,-523.1,-20.1,,0,,,2d0f93b
 top_mend,cqi_top,second repair stage with detours and useful skew: own view before routing (func setup at SS; hold at SS in shift),2.9,0.0,18.6,,,,,09e0056
 top_mend,cqi_top,whole sign-off runs func and shift (extracted; func setup at SS; hold at SS in shift),-11.4,-305.4,-20.2,,0,5760.8,41928,09e0056
+top_touch,cqi_top,last repair first pass: own view before routing (func setup at SS; hold at SS in shift),13.9,0.0,25.5,,,,,2fef148
+top_touch,cqi_top,last repair first pass: own extraction of its routes (func setup at SS; hold at SS in shift),-19.7,-151.1,17.4,,0,,,2fef148
+top_touch,cqi_top,last repair second pass: own view before routing (func setup at SS; hold at SS in shift),-11.7,-11.7,25.9,,,,,3b84612
+top_touch,cqi_top,last repair second pass: own extraction of its routes (func setup at SS; hold at SS in shift),-12.3,-39.7,18.2,,0,,,3b84612
