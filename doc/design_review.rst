@@ -189,9 +189,12 @@ new floorplan before the first full run of it, and on that run's tree stage.
        skew, which balance alone does not fix. The second repair stage (flow of 09e0056) delays
        the clock pins of 78 such capture registers by one buffer each; the check still passes
        (``core_clk`` 49.1 ps at SS), and setup misses by 11.4 ps on the accumulators that the
-       stage's view had above its margin.
+       stage's view had above its margin. The last repair's two passes (flow of 3b84612) add 75
+       and 142 more; setup misses by 12.3 ps on the routed top, and the 295 clock-pin buffers
+       widen the spread to 92.8 ps at SS and 98.0 ps at FF on ``scan_clk0``, where
+       ``make check-clock-tree`` now fails.
      - tree stage logs (``runs/top_gate_copies.rst``), ``runs/top_stitch_eco.rst``,
-       ``runs/top_mend.rst``
+       ``runs/top_mend.rst``, ``runs/top_touch.rst``
    * - C2
      - ``insert_buffer`` in a session whose detailed placer has not yet run stops with a
        floating-point exception, so the clock retrim on the global routes crashed.

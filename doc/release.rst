@@ -4,9 +4,9 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 has not been made. The slice is signed off, and the top is not: its setup and its
-hold on one scan input are still open, as listed below. The figures in these notes come from the
-top of the flow of commit 09e0056, whose whole sign-off runs ran on that commit's tree, and the
+Release 1.0 has not been made. The slice is signed off, and the top is not: its setup is still
+open, as listed below. The figures in these notes come from the top of the flow of commit 3b84612,
+whose whole sign-off runs ran on the tree of commit 0ec6a6b (which changed records only), and the
 slice built at commit 1606c28, whose netlist and placement the later commits leave unchanged.
 
 Signed off
@@ -26,19 +26,19 @@ Figures
      - top
    * - setup at SS
      - +5.7 ps
-     - -11.4 ps (57 endpoints)
+     - -12.3 ps (11 endpoints, TNS -39.7 ps)
    * - hold, worst corner
      - +6.8 ps
-     - -20.2 ps (shift, SS, one endpoint; met at FF)
+     - +3.4 ps (func, FF)
    * - slew
      - pass
-     - pass, worst 281.4 ps against 320 ps
+     - pass, worst 266.7 ps against 320 ps
    * - clock skew at SS
      - 28.2 ps
-     - 49.1 ps, insertion 615 ps
+     - 92.8 ps, insertion 615 ps (the own check fails on ``scan_clk0`` at FF, 98.0 ps)
    * - hold buffers
      - 2.52%
-     - 9.29%
+     - 9.84%
    * - static IR drop
      - 0.209% func, 0.046% shift
      - 1.85% func, 0.76% shift
@@ -46,8 +46,11 @@ Figures
      - clean
      - 0 markers; DRC (391 of 1,955 windows), LVS and routing pass
    * - shift simulation
-     - 54 of 54 chains through the whole block (1,077 s, netlists of the flow of 09e0056)
+     - 54 of 54 chains through the whole block (1,166 s, netlists of the flow of 3b84612)
      -
+   * - flat timing of the block
+     -
+     - func and capture: setup -12.3 ps at SS, hold +0.5 ps at FF; shift passes
 
 Open items
 ~~~~~~~~~~
@@ -74,7 +77,7 @@ hand-off views under ``build/handoff/``, and ``make handoff-excerpts`` the short
 ``runs/``.
 
 ``make signoff`` has not yet been run end to end from a clean checkout. On this machine the top's
-stages of the flow of 09e0056 took about 4 hours 5 minutes from placement to GDS (placement 10
-minutes, tree 6 and repair 22 at 6 threads, routing 86 at 7, ECO 60, second repair stage 55 and
-finish 8 at 12), and the two whole sign-off runs of the top 73 minutes side by side at 6 cores
-each.
+stages of the flow of 3b84612 take about 6 hours from placement to GDS (placement 10 minutes, tree
+6 and repair 22 at 6 threads, routing 86 at 7, ECO 60, second repair stage 55, the last repair's
+two passes 57 and 61, and finish 8 at 12), and the two whole sign-off runs of the top 73 minutes
+side by side at 6 cores each, so a clean build would not finish within five hours.
