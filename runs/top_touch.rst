@@ -177,3 +177,39 @@ was not among those under the 25 ps margin in the useful-skew step, because ever
 net is routed again. A reroute of only the changed nets over the kept wires was tried on the second repair's
 database (three nets dropped): the detailed router read 71,514 markers at a tenth of its first
 pass and 394,312 at a fifth, and the trial was stopped.
+
+Whole sign-off runs (top of the flow of 3b84612, tree of 0ec6a6b)
+-----------------------------------------------------------------
+
+``make gds-top FLOW_THREADS=12`` (finish and GDS only; every earlier stage kept), then both whole
+runs side by side at ``-j 6`` with ``--record`` (73 min). Each reads SIGNOFF OPEN: 28 checks pass,
+slack is open, and nothing else fails.
+
+* Slack: setup -12.3 ps at SS in func and capture (11 of 7,981 endpoints, -39.7 ps in all),
+  ``u_mi_combine/word_address[0]`` to ``g_subband[12].g_modulation[0].sum[5]``, as the stage's own
+  extraction read it. Hold passes everywhere: func and capture +31.4 ps SS, +14.1 ps TT, +3.4 ps
+  FF; shift +18.2 ps SS, +11.0 ps TT, +6.9 ps FF.
+* Electrical: 0 pins over the slew limit (worst 266.7 ps at ``u_cqi_select/f_base[3]/D`` at SS),
+  0 over capacitance.
+* DRC on 391 of 1,955 windows, LVS, routing, crossings, clocks, power (171.2 mW func, 68.1 mW
+  shift), IR (func 1.62% VDD and 1.85% VSS, shift 0.66% and 0.76%), gate-level simulation,
+  equivalence and mutants pass.
+
+Own checks on these databases:
+
+* ``make check-targets``: Vt share (SLVT top 16.1%, block 20.1%), hold buffers (top 9.84%, 7,877
+  buffers), outline: pass.
+* ``make check-chains``: pass (chains of 1,014 to 1,018 flops, 2 lockups).
+* ``make shift-sim``: 54 of 54 chains (1,166 s).
+* ``make check-clock-tree``: fails on ``scan_clk0`` at FF, 98.0 ps of spread over 6,103 registers
+  against 94 ps; ``core_clk`` 92.8 ps at SS (589.1 to 681.9 ps) and 57.3 ps at FF; slices 4.4 to
+  23.2 ps after the top's mean in func at SS. The spread comes from the 295 buffers at register
+  clock pins (78, 75 and 142 from the three repair stages).
+* Flat timing (``scripts/flat_timing.tcl``, one session a mode, 2 threads each): func and capture
+  fail setup at SS (-12.3 ps, TNS -77.1 ps; 474 s and 477 s), hold +25.2 ps SS and +0.5 ps FF;
+  shift passes (setup +162.5 ps, hold +18.2 ps SS and +6.9 ps FF; 588 s). Besides the sign-off's
+  accumulator paths, broadcast paths from ``u_ce_distribute/ce_data[79]`` and ``[108]`` into the
+  ``link_data`` registers of ``u_slice_3`` and ``u_slice_7`` miss by up to 8.4 ps flat and pass in
+  the top's abstract view; on the databases of 09e0056 the same kind of path read -35.5 ps flat.
+  The flat path shows no clock reconvergence credit; why the abstract view reads these paths
+  better was not examined.
