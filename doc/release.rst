@@ -60,12 +60,13 @@ The open items, each with its figure and its run, are in ``signoff/pending`` and
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make handoff`` ran on commit 62d9d2b on the final databases of both levels (the slice of
-1606c28 and the top of the flow of 09e0056) and their whole sign-off runs, and wrote the views of
-each level under ``build/handoff/``. Its excerpts (timing summary for each mode and corner, clock
-trees, IR for each workload, the chain table) and its manifests with each file's checksum are in
-``runs/handoff_cqi_slice.txt``, ``runs/handoff_cqi_top.txt`` and the two ``*_manifest.tsv`` files
-beside them, written by ``make handoff-excerpts``. The views carry the top's open slack.
+``make handoff`` ran on the final databases of both levels (the slice of 1606c28 and the top of the
+flow of 3b84612) and their whole sign-off runs, on commit 12d7209, which changed
+records only, and wrote the views of each level under ``build/handoff/``. Its excerpts (timing
+summary for each mode and corner, clock trees, IR for each workload, the chain table) and its
+manifests with each file's checksum are in ``runs/handoff_cqi_slice.txt``,
+``runs/handoff_cqi_top.txt`` and the two ``*_manifest.tsv`` files beside them, written by ``make
+handoff-excerpts``. The views carry the top's open slack.
 
 Rebuilding
 ~~~~~~~~~~
