@@ -30,8 +30,8 @@ chain, hold-buffer, Vt-share and outline checks and the shift simulation pass; t
 fails on `scan_clk0` at FF (98.0 ps of spread against 94 ps), because of the 295 clock-pin buffers
 that delay capture registers for setup; flat timing fails on the same setup paths. The open items
 are in `signoff/pending` and below. Each figure names the commit and run that produced it.
-`make test`, the command that CI runs, passed 9 of 9 checks on the tree of commit a56e1e3 (25 min
-52 s at 2 threads, in an empty build folder).
+`make test`, the command that CI runs, passed 9 of 9 checks on the tree of commit 2dbb3e3 (21 min
+58 s, in an empty build folder with an empty HOME; later commits change documents and records only).
 
 ![Routed cqi_top, 846.7 x 226.5 um: eight slices in two rows about the spine](doc/images/cqi_top_routed.png)
 
