@@ -121,7 +121,8 @@ keys without a colon. In short:
   within five hours.
 * The slices' clock pins are aligned to the slow view's clock-tree arcs (252.7 ps), which run
   19 ps short of the slice's own register mean with a driven clock pin (271.6 ps); the clock-tree
-  check measures the latter and passes (slices 1.8 to 24.3 ps after the top's mean).
+  check measures the latter, and its slice items pass (slices 4.4 to 23.2 ps after the top's mean
+  in func at SS, top of the flow of 3b84612).
 
 ## Using the repository
 
