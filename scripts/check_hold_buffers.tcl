@@ -13,12 +13,15 @@ if {[info exists ::env(TOP_ODB)]} {
 set misses 0
 
 # Measure the hold buffers of one level
-# repair_timing -hold names every buffer that it inserts hold<n>, and the top's own hold chains
-# are named cts_hold_delay_<n>, so the buffers are found by name. Delay chains on clock pins are
-# clock buffers and not counted. Macros, well taps and fillers are not
+# repair_timing -hold names every buffer that it inserts hold<n>. The top's own hold chains are
+# named <stage>_hold_delay_<n> (cts_hold, eco_hold, mend_hold, touch_hold, retouch_hold,
+# polish_hold), and the delay in front of slice inputs <stage>_slice_delay_<n>, so the buffers are
+# found by name. Until the flow of 3b84612 only hold<n> and cts_hold_delay_<n> were counted, which
+# left out 114 buffers (8.3 um2) of that top. Delay buffers on clock pins (useful skew, the
+# trunk's balance) are clock buffers and not counted. Macros, well taps and fillers are not
 # counted as standard-cell area.
 proc check_level {level path} {
-  global limit_pct misses
+  global limit_pct misses areas
   puts "Reading $path as $level"
   if {![file exists $path]} {
     puts "FAIL $level no database at $path"
@@ -45,7 +48,7 @@ proc check_level {level path} {
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {(^|/)(hold[0-9]+|cts_hold_delay_[0-9]+)$} [$inst getName]]} {
+    if {[regexp {(^|/)(hold[0-9]+|[a-z_]*hold_delay_[0-9]+|[a-z_]*slice_delay_[0-9]+)$} [$inst getName]]} {
       set hold_area [expr {$hold_area + $area}]
       incr hold_count
       dict incr masters [$master getName]
@@ -67,13 +70,32 @@ proc check_level {level path} {
   if {!$ok} {
     incr misses
   }
+  dict set areas $level [list $hold_area $cell_area]
 }
 
+# The whole block: the top and its eight slices
+set areas [dict create]
 check_level slice $slice_odb
 check_level top $top_odb
+if {[dict exists $areas slice] && [dict exists $areas top]} {
+  lassign [dict get $areas slice] slice_hold slice_cells
+  lassign [dict get $areas top] top_hold top_cells
+  set block_hold [expr {$top_hold + 8 * $slice_hold}]
+  set block_cells [expr {$top_cells + 8 * $slice_cells}]
+  set share [expr {100.0 * $block_hold / $block_cells}]
+  set ok [expr {$share < $limit_pct}]
+  puts [format "%-4s %-6s %8.1f of %9.1f um2 of cells (top and 8 slices)  %5.2f%%  (under %.0f%%)" \
+    [expr {$ok ? "PASS" : "FAIL"}] block $block_hold $block_cells $share $limit_pct]
+  if {!$ok} {
+    incr misses
+  }
+} else {
+  puts "FAIL block not measured: a level could not be read"
+  incr misses
+}
 
 if {$misses > 0} {
-  puts "check_hold_buffers: $misses levels missed"
+  puts "check_hold_buffers: $misses misses"
   exit 1
 }
 puts "check_hold_buffers: every level under the limit"

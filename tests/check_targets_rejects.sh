@@ -48,6 +48,7 @@ expect_miss() {
 
 expect_miss slvt "$placed" scripts/check_vt_share.tcl SLICE_ODB slice
 expect_miss hold_buffers "$placed" scripts/check_hold_buffers.tcl SLICE_ODB slice
+expect_miss named_delays "$placed" scripts/check_hold_buffers.tcl SLICE_ODB slice
 expect_miss narrow_core "$floorplan" scripts/check_outline.tcl SLICE_FLOORPLAN_ODB "slice utilization"
 
 if [ $failures -ne 0 ]; then

@@ -42,6 +42,24 @@ switch $::env(BREAK) {
     }
     puts "Added $added hold buffers"
   }
+  named_delays {
+    # Add unplaced BUFx2 cells named as the flow's own hold chains and slice-input delays, 15% of
+    # the cell area, half of each kind
+    set buffer [$db findMaster BUFx2_ASAP7_75t_R]
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] eq "CORE"} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+      }
+    }
+    set count [expr {int(ceil(0.15 * $cell_area / ([$buffer getWidth] * [$buffer getHeight])))}]
+    for {set n 1} {$n <= $count} {incr n} {
+      set name [expr {$n % 2 ? "touch_hold_delay_$n" : "retouch_slice_delay_$n"}]
+      odb::dbInst_create $block $buffer $name
+    }
+    puts "Added $count delay buffers named as hold chains"
+  }
   narrow_core {
     # Narrow the die and core by 15%, as a floorplan from a wrong core width would be
     set die [$block getDieArea]
