@@ -184,7 +184,9 @@ proc inst_pin {inst port} {
 
 # Take off the useful-skew buffer at registers that sit above the window's top
 # A register's clock pin that a *_skew_* buffer drives alone goes back onto the buffer's input net,
-# when its D input keeps setup slack and its outputs keep hold slack after the earlier clock.
+# when its D input keeps setup slack and its outputs keep hold slack after the earlier clock, each
+# counted at one buffer step. (A first run of this stage counted 40 ps at the slow corner and kept
+# all 25 late registers, u_mi_combine/subband_value[0] among them with 51.2 ps of D setup slack.)
 proc trim_late {window arrivals margin hold_margin} {
   global block spread_limit
   set removed 0
@@ -215,7 +217,7 @@ proc trim_late {window arrivals margin hold_margin} {
     set data [inst_pin $inst D]
     set d_setup [expr {$data eq "" ? 1e30 : [get_property $data slack_max]}]
     lassign [output_slacks $inst] out_setup out_hold
-    if {$d_setup - 40.0 < $margin || $out_hold - 20.0 < $hold_margin} {
+    if {$d_setup - [buffer_step slow] < $margin || $out_hold - [buffer_step fast] < $hold_margin} {
       puts [format "Late register %s: buffer %s kept (D %.1f ps setup, outputs %.1f ps hold)" $pin_name \
         [$driver getName] $d_setup $out_hold]
       continue
