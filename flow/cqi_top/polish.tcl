@@ -47,10 +47,19 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Each net's pins, to find the nets that changed: a removed buffer's input net can end with as many
+# pins as it had, on other cells
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
 set extracted [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
-    dict set extracted [$net getName] [llength [$net getITerms]]
+    dict set extracted [$net getName] [net_signature $net]
   }
 }
 # Legalize once first: insert_buffer places each new buffer through the detailed placer, which
@@ -58,8 +67,8 @@ foreach net [$block getNets] {
 detailed_placement
 global_route -start_incremental
 
-# Nets whose extracted wire no longer holds: those of every new cell, and those that lost or gained
-# pins. A resized cell keeps its place, so for timing its nets keep their extracted wires.
+# Nets whose extracted wire no longer holds: those of every new cell, and those whose pins changed.
+# A resized cell keeps its place, so for timing its nets keep their extracted wires.
 proc changed_nets {} {
   global block before extracted
   set nets [dict create]
@@ -76,7 +85,7 @@ proc changed_nets {} {
   }
   foreach net [$block getNets] {
     set name [$net getName]
-    if {[dict exists $extracted $name] && [dict get $extracted $name] != [llength [$net getITerms]]} {
+    if {[dict exists $extracted $name] && [dict get $extracted $name] ne [net_signature $net]} {
       dict set nets $name 1
     }
   }
@@ -495,8 +504,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Drop the wires of the nets that changed: those of new, resized or moved cells, and those that
-# gained or lost pins. Every other net keeps its wire.
+# Drop the wires of the nets that changed: those of new, resized or moved cells, and those whose
+# pins changed. Every other net keeps its wire.
 set reroute [dict create]
 set changed_cells 0
 foreach inst [$block getInsts] {
@@ -514,7 +523,7 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![$net isSpecial] && [dict exists $extracted $name] && [dict get $extracted $name] != [llength [$net getITerms]]} {
+  if {![$net isSpecial] && [dict exists $extracted $name] && [dict get $extracted $name] ne [net_signature $net]} {
     dict set reroute $name $net
   }
 }
