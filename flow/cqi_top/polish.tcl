@@ -38,13 +38,15 @@ read_modes
 report_modes 5_polish_before
 
 # Lock every placed cell, so that only new and resized cells move
+# The locked cells are kept by name: this stage destroys cells, and a new cell can take a destroyed
+# one's handle (a first run stopped on it).
 set locked {}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [$inst getName]
   }
 }
 # Each net's pins, to find the nets that changed: a removed buffer's input net can end with as many
@@ -477,7 +479,10 @@ if {[catch {mend_hold 3 polish_hold ""} message]} {
   puts "Hold chains stopped: $message"
 }
 rebuild_view ""
-slice_input_hold 30 polish_slice
+# With a 15 ps margin: the first runs' 30 ps put a buffer in front of hold18871, whose new input
+# net read about 100 ps faster estimated than its extracted wire (u_slice_3/scan_in[0] at -78.1 ps
+# in shift at SS)
+slice_input_hold 15 polish_slice
 
 # Back to the sign-off's uncertainty for every report from here on
 foreach mode {func capture} {
@@ -491,15 +496,21 @@ clock_window repaired
 # Free the resized cells, so that legalization can move them off the locked neighbours that an
 # upsized cell overlaps
 set resized 0
-foreach inst $locked {
-  if {[lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+set kept {}
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  lappend kept $inst
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     $inst setPlacementStatus PLACED
     incr resized
   }
 }
 puts "Resized cells freed for legalization: $resized"
 detailed_placement
-foreach inst $locked {
+foreach inst $kept {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
