@@ -491,7 +491,6 @@ foreach mode {func capture} {
 }
 use_mode shift
 rebuild_view 5_polish_repaired
-clock_window repaired
 
 # Free the resized cells, so that legalization can move them off the locked neighbours that an
 # upsized cell overlaps
@@ -538,6 +537,20 @@ foreach net [$block getNets] {
     dict set reroute $name $net
   }
 }
+# Pins that the detailed router found without an access point on a first run of this stage, in its
+# third pass, which stopped it (DRT-1231). Their nets are routed again as well, so that the router
+# gives their pins access points before it routes.
+foreach pin_name {u_cqi_select/g_curve[4].entry[20]$_DFF_P_/D} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    puts "Pin $pin_name not found"
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ne "NULL"} {
+    dict set reroute [$net getName] $net
+  }
+}
 set dropped 0
 dict for {name net} $reroute {
   if {[$net getWire] ne "NULL"} {
@@ -555,7 +568,16 @@ foreach net [$block getNets] {
   }
 }
 puts "Signal nets without a wire before detailed routing: $unrouted"
-detailed_route -output_drc $report_dir/5_polish_drc.rpt -save_guide_updates -verbose 1
+if {[catch {detailed_route -output_drc $report_dir/5_polish_drc.rpt -save_guide_updates -verbose 1} message]} {
+  # Fall back to routing every signal net again along its guides, as the earlier repair stages do
+  puts "Detailed route over the kept wires stopped: $message; every signal net is routed again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $report_dir/5_polish_drc.rpt -save_guide_updates -verbose 1
+}
 source $::env(FLOW_SCRIPTS)/supply_check.tcl
 source flow/cqi_top/port_nets.tcl
 save_stage 5_polish
@@ -566,4 +588,3 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/5_polish_final.spef
 read_mode_spef $level_dir/5_polish_final.spef
 report_modes 5_polish_routed
-clock_window routed
