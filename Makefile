@@ -308,7 +308,9 @@ retouch-top: touch-top
 	  flow/cqi_top/hold.tcl flow/cqi_top/port_nets.tcl $(TOP_MODE_TCL) $(ROUTE_TCL) -- \
 	  $(call openroad_run,cqi_top,flow/cqi_top/retouch.tcl,5_retouch,SDC_FILE=$(TOP_FLOW_SDC))
 
-# Repair a last time on the second pass's extracted wires, and route only the nets that change
+# Trial stage, not in the chain to the GDS: repair on the second pass's extracted wires and route
+# only the nets that change. Its detailed route over the kept wires stopped twice on a pin without
+# an access point (DRT-1231), and its fallback left 549 markers (runs/top_polish.rst).
 polish-top: retouch-top
 	$(STAGE) $(TOP_DIR)/5_polish.stamp -o $(TOP_DIR)/5_polish.odb \
 	  $(TOP_DIR)/5_retouch.odb $(TOP_DIR)/5_retouch_final.spef $(TOP_ROUTE_INPUTS) flow/cqi_top/polish.tcl \
@@ -316,10 +318,10 @@ polish-top: retouch-top
 	  $(TOP_MODE_TCL) $(ROUTE_TCL) -- \
 	  $(call openroad_run,cqi_top,flow/cqi_top/polish.tcl,5_polish,SDC_FILE=$(TOP_FLOW_SDC))
 
-gds-top: polish-top
+gds-top: retouch-top
 	$(STAGE) $(TOP_DIR)/6_final.stamp -o $(TOP_DIR)/6_final.odb -o $(TOP_DIR)/6_final.def \
-	  $(TOP_DIR)/5_polish.odb $(TOP_ROUTE_INPUTS) flow/scripts/finish.tcl $(ROUTE_TCL) -- \
-	  $(call openroad_run,cqi_top,flow/scripts/finish.tcl,6_final,SDC_FILE=$(TOP_FLOW_SDC) FINISH_FROM=5_polish)
+	  $(TOP_DIR)/5_retouch.odb $(TOP_ROUTE_INPUTS) flow/scripts/finish.tcl $(ROUTE_TCL) -- \
+	  $(call openroad_run,cqi_top,flow/scripts/finish.tcl,6_final,SDC_FILE=$(TOP_FLOW_SDC) FINISH_FROM=5_retouch)
 	$(STAGE) $(TOP_DIR)/6_gds.stamp -o $(TOP_DIR)/6_final.gds \
 	  $(TOP_DIR)/6_final.def $(KLAYOUT_TECH) $(SLICE_DIR)/6_final.gds $(SLICE_VIEWS)/cqi_slice.lef -- \
 	  $(MAKE) --no-print-directory do-gds-cqi_top

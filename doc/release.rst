@@ -38,7 +38,7 @@ Figures
      - 92.8 ps, insertion 615 ps (the own check fails on ``scan_clk0`` at FF, 98.0 ps)
    * - hold buffers
      - 2.52%
-     - 9.84%
+     - 9.99% (the flow's own hold chains counted since commit f24127c; block 3.16%)
    * - static IR drop
      - 0.209% func, 0.046% shift
      - 1.85% func, 0.76% shift
@@ -55,7 +55,10 @@ Figures
 Open items
 ~~~~~~~~~~
 
-The open items, each with its figure and its run, are in ``signoff/pending`` and in the README.
+The open items, each with its figure and its run, are in ``signoff/pending`` and in the README. A
+further repair stage that routes only the changed nets (``make polish-top``) was tried on the top
+of 3b84612 and is not part of this release's flow: its route did not finish clean
+(``runs/top_polish.rst``).
 
 Hand-off views
 ~~~~~~~~~~~~~~

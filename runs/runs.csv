@@ -56,3 +56,5 @@ top_touch,cqi_top,last repair first pass: own view before routing (func setup at
 top_touch,cqi_top,last repair first pass: own extraction of its routes (func setup at SS; hold at SS in shift),-19.7,-151.1,17.4,,0,,,2fef148
 top_touch,cqi_top,last repair second pass: own view before routing (func setup at SS; hold at SS in shift),-11.7,-11.7,25.9,,,,,3b84612
 top_touch,cqi_top,last repair second pass: own extraction of its routes (func setup at SS; hold at SS in shift),-12.3,-39.7,18.2,,0,,,3b84612
+top_polish,cqi_top,last repair on kept routes (trial): own view before routing (func setup at SS; hold at SS in shift),15.1,0.0,18.2,,,,,9c345eb
+top_polish,cqi_top,last repair on kept routes (trial): own extraction of its fallback full route with 549 markers (func setup at SS; hold at SS in shift),4.9,0.0,14.7,,549,,,9c345eb

@@ -1,5 +1,12 @@
 # Last repair on the routes of the second pass, routing again only the nets that it changes
 #
+# Status: a trial, not in the chain to the GDS (runs/top_polish.rst). Its repairs reached +15.1 ps
+# of setup at SS in their own view, but the detailed route over the kept wires stopped twice on a
+# pin without an access point (DRT-1231, u_cqi_select/g_curve[4].entry[20]/D, then entry[19]/SI),
+# and the full route that follows in the same session ended its 64 passes with 549 markers, 545 of
+# them metal spacing between u_cqi_select's gated clock nets and the supply rails on M1 and M2.
+# The stage now stops when its route leaves markers.
+#
 # Each earlier repair stage destroyed every signal wire and routed the whole top again along its
 # guides. On the second pass (flow/cqi_top/retouch.tcl) that moved single paths by up to 34 ps, and
 # the worst path after routing had not been under the pass's 25 ps margin before: setup at sign-off
@@ -577,6 +584,21 @@ if {[catch {detailed_route -output_drc $report_dir/5_polish_drc.rpt -save_guide_
     }
   }
   detailed_route -output_drc $report_dir/5_polish_drc.rpt -save_guide_updates -verbose 1
+}
+# A route with markers left is no result of this stage
+set markers 0
+if {[file exists $report_dir/5_polish_drc.rpt]} {
+  set drc [open $report_dir/5_polish_drc.rpt]
+  foreach line [split [read $drc] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $drc
+}
+puts "Markers left by the detailed route: $markers"
+if {$markers > 0} {
+  error "detailed route left $markers markers ($report_dir/5_polish_drc.rpt)"
 }
 source $::env(FLOW_SCRIPTS)/supply_check.tcl
 source flow/cqi_top/port_nets.tcl

@@ -1,0 +1,179 @@
+Last repair on kept routes: only the changed nets are routed again
+==================================================================
+
+The last repair stage's second pass (``runs/top_touch.rst``, flow of 3b84612) left setup at
+-12.3 ps at SS in func and capture (11 endpoints, TNS -39.7 ps), and the own clock-tree check
+failing on ``scan_clk0`` at FF (98.0 ps of spread against 94 ps). This record covers the stage
+added after it: ``flow/cqi_top/polish.tcl`` (``make polish-top``, database ``5_polish``; the finish
+starts from it).
+
+Causes read
+-----------
+
+* Setup. The sign-off path runs from ``u_mi_combine/word_address[0]`` (clock at 657.5 ps, behind
+  four balancing buffers on ``clock_trunk_gate_tap_8``) to the ``g_subband[12]`` accumulators,
+  the earliest-clocked registers of the top (589.1 ps at SS, one useful-skew buffer each). The
+  second pass had not seen these endpoints under its 25 ps margin: they came under it only when
+  every signal net was routed again. Each repair stage so far destroyed every signal wire and
+  routed the top again along its guides, which moved single paths by up to 34 ps.
+* Routing over kept wires. The detailed router skips every net that has a wire in its first three
+  passes (its incremental mode) and routes only the nets without one. Trials on the second pass's
+  database, three nets dropped, 6 threads: with every net's guides kept and with the kept nets'
+  guides removed, 16 markers at a tenth of the first pass and 545 and 544 at its end (22 min);
+  with an incremental global route around the change (3 threads), 16 at a tenth and 337 at six
+  tenths. All three were stopped before they ended. The earlier trial that read 394,312 markers at a fifth differed in that it extracted the routes in
+  the same session before routing; this stage therefore extracts nothing before it routes and reads
+  the SPEF that the second pass wrote from its saved routes. The cause inside the extractor was
+  not examined.
+* Clock spread. Per-register arrivals of the second pass's routes (the own check's measure): at FF
+  in shift the earliest register is the lockup latch ``scan_lockup_2_1014`` (332.8 ps, 19.1 ps
+  before the next) and the latest ``u_mi_combine/subband_value[0]`` (430.8 ps, 8.5 ps after the
+  next), which carried three stacked useful-skew buffers. At SS in func the same register ends the
+  window (681.9 ps, 21.1 ps after the next).
+* Flat timing. Broadcast paths from ``u_ce_distribute/ce_data[79]`` and ``[108]`` into the
+  ``link_data`` registers of ``u_slice_3`` and ``u_slice_7`` read up to 8.4 ps of setup miss flat
+  and pass in the top's abstract view of the slice; why was not examined. The stage reads them with
+  20 ps more setup uncertainty at the slices' clock pins in func and capture, in its own session
+  only, and takes the extra uncertainty off before its reports.
+* Hold buffers. The own hold-buffer check counted only ``hold<n>`` and ``cts_hold_delay_<n>``; the
+  flow's own hold chains (``<stage>_hold_delay_<n>``) and slice-input delays
+  (``<stage>_slice_delay_<n>``) were left out, 114 buffers (8.3 um2) on the top of the flow of
+  3b84612. Counted in full, that top reads 9.99% (7,991 buffers), not 9.84%. The check now counts
+  them and reports the whole block (top and eight slices, 3.16%); a broken case with such names is
+  rejected (``tests/check_targets_rejects.sh``, case ``named_delays``).
+
+The stage (``make polish-top FLOW_THREADS=12``)
+-----------------------------------------------
+
+Steps, each followed by the view built again (changed nets estimated from the placement, every
+other net on the second pass's extracted wire; a net counts as changed when its pins change):
+
+1. Clock window. Each register's arrival at every mode and corner (``clock_window``). Useful-skew
+   buffers come off registers more than 82 ps after the window's start when D keeps 15 ps of setup
+   and the outputs 10 ps of hold after one buffer step (30 ps slow, 20 ps fast): two came off,
+   ``u_mi_combine/subband_value[0]`` (D 51.2 ps) and ``u_job_control/reg_rdata[14]`` (D 46.3 ps);
+   23 more late registers kept theirs for lack of slack. Early stragglers take a buffer only when
+   at most 20 sit under the window; the lockup latch had no room in every mode and was not
+   delayed.
+2. 20 ps more setup uncertainty at ``u_slice_*/core_clk`` in func and capture (TNS -39.7 ps to
+   -42.6 ps in the view).
+3. Setup repair, 15 ps margin: rebuffering stopped on RSZ-0074 (no tree from the global routes for
+   the QN net of ``u_mi_combine/word_address[0]``), as in the first pass of the last repair; sizing
+   and pin swaps alone then resized 10 cells (7 to another threshold voltage) and swapped 20 pins.
+4. Useful skew inside the window, two rounds: 12 and 18 registers, none refused (30 buffers), all
+   ``u_mi_combine`` accumulators.
+5. Hold buffers with 50 ps of hold slack at their output in every mode and corner: 83 found, 17
+   taken off, one at a time with the slack read again.
+6. Hold repair (5 ps margin, 10 ps of setup kept): nothing inserted; delay chains (3 ps): none;
+   slice inputs under 15 ps of hold: 2 buffers.
+7. The extra uncertainty taken off; legalization with the 11 resized cells free; the wires of 81
+   nets dropped (121 nets to route: those of 43 added, resized or moved cells and those whose pins
+   changed).
+
+.. list-table:: Slack of the stage's own view, ps (SS unless named)
+   :header-rows: 1
+
+   * - step
+     - func setup (TNS)
+     - func hold FF
+     - shift hold SS
+     - shift hold FF
+   * - second pass's routes, extracted
+     - -12.3 (-39.7)
+     - 2.5
+     - 18.2
+     - 6.9
+   * - clock window (two buffers off)
+     - -12.3 (-39.7)
+     - 2.5
+     - 18.2
+     - 6.9
+   * - 20 ps more at the slice clock pins
+     - -12.3 (-42.6)
+     - 2.5
+     - 18.2
+     - 6.9
+   * - setup repair
+     - -2.6 (-5.2)
+     - 2.5
+     - 18.2
+     - 6.9
+   * - useful skew
+     - -2.6 (-5.2)
+     - 2.5
+     - 18.2
+     - 6.4
+   * - hold buffers taken off
+     - -2.6 (-5.2)
+     - 2.5
+     - 9.0
+     - 5.6
+   * - hold repair, chains, slice inputs, extra uncertainty off (before routing)
+     - 15.1 (0.0)
+     - 2.5
+     - 18.2
+     - 5.6
+
+The rows up to the slice inputs include the 20 ps at the slices' clock pins; -2.6 ps is a slice
+input path, +17.4 ps in the sign-off's terms. Before routing, the clock window read 76.0 ps at SS
+in func (584.8 to 660.8 ps, the new skew buffers' leaf nets estimated) and 89.6 ps at FF in shift
+(332.8 to 422.3 ps), against the check's 94 ps.
+
+Routing
+-------
+
+Three runs of the stage were stopped or failed before it reached its route, each fixed in the
+stage (commits after f24127c): the first counted 40 ps for a buffer step and kept every late
+register; the second compared nets by their pin count, so that a removed buffer's input net, which
+ends with as many pins on other cells, would have kept its wire; the third stopped after its
+repairs on a cell handle that a destroyed cell had left to a new one.
+
+The fourth run routed the 121 nets over the kept wires:
+its first pass read 986 markers (11 min 43 s), the second 551, and the third stopped at nine
+tenths on DRT-1231, ``u_cqi_select/g_curve[4].entry[20]$_DFF_P_/D`` without an access point. The
+fifth run also dropped that pin's net; it read 992 and 551 markers in its first two passes and
+stopped in its third on ``u_cqi_select/g_curve[4].entry[19]$_DFF_P_/SI``. Its fallback, every
+signal wire destroyed and the whole top routed again in the same session, read 12,063 markers after
+its first pass, 1,673, 1,070 and 551 after the next three, and 549 after each of the last 60
+(35 min 26 s, 64 passes, peak 22.6 GB): 545 metal spacing, 3 shorts and one cut spacing, all
+around ``u_cqi_select``'s gated clock nets (``g_curve[*].entry_clock`` and their ``clknet_*``
+leaves) against the supply rails on M1 and M2, near x = 329 to 337 um, the same area as the two
+pins without access points. The trials with only three nets dropped read 544 and 545 markers
+after their first pass as well, so these markers are in the router's reading of the second
+pass's saved routes, which its own route had ended with none; the gated clock nets carry the
+tree's non-default rule. The cause was not examined further.
+
+The stage then saved ``5_polish``; it now stops when its route leaves markers, and it is not in the
+chain to the GDS: ``make gds-top`` finishes from ``5_retouch`` as before, so the top's sign-off
+figures stay those of the flow of 3b84612.
+
+Timing of the fallback's routes (the stage's own extraction of ``5_polish``, 549 markers left):
+setup +4.9 ps at SS in func and capture, hold met in every mode and corner (func +20.2 ps SS and
++3.3 ps FF; shift +14.7 ps SS and +4.1 ps FF). The view before routing had read +15.1 ps of setup,
+so this full reroute took 10.2 ps from the worst path, inside the 15 ps margin. These figures are
+of a layout with markers and have no sign-off run; they say that the repairs on the rebuilt view,
+with the clock window and the slice margin, hold through a full reroute once that route ends
+clean.
+
+Own checks
+----------
+
+* ``make check-hold-buffers`` on the databases of the flow of 3b84612 with the corrected count
+  (commit f24127c): slice 2.52%, top 9.99% (7,991 buffers, 582.7 of 5,834.1 um2), block 3.16%;
+  pass. No own check ran on ``5_polish``, which is not finished.
+* ``tests/check_targets_rejects.sh``: every broken case rejected, ``named_delays`` among them.
+
+Next step
+---------
+
+Split the stage in two: the repairs save an unrouted database, and the route runs in a session of
+its own, so that a route that stops leaves no state behind for the next one. Route again, with the
+changed nets, every net of the gated clock branches that the router reads with markers, or route
+the whole top again along its guides in that fresh session, which ended with no marker in each
+earlier repair stage. Then finish, and run both whole sign-off runs and the own checks.
+
+Dev probes behind this record (not in the flow): the routing trials and per-register clock dumps ran
+from ``build/own_checks/dev`` (``incr2.tcl``, ``incr3.tcl``, ``clock_dump.tcl``) and are not
+committed. A session that would have read the broadcast path into ``u_slice_7`` in the abstract
+view did not finish within its 30 minute limit, so the flat-against-abstract gap was again not
+examined.

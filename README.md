@@ -30,8 +30,15 @@ chain, hold-buffer, Vt-share and outline checks and the shift simulation pass; t
 fails on `scan_clk0` at FF (98.0 ps of spread against 94 ps), because of the 295 clock-pin buffers
 that delay capture registers for setup; flat timing fails on the same setup paths. The open items
 are in `signoff/pending` and below. Each figure names the commit and run that produced it.
-`make test`, the command that CI runs, passed 9 of 9 checks on the tree of commit 2dbb3e3 (21 min
-58 s, in an empty build folder with an empty HOME; later commits change documents and records only).
+A further repair stage that keeps the wires of every net it does not change (`make polish-top`,
+`flow/cqi_top/polish.tcl`, `runs/top_polish.rst`) was tried on this top and is not in the chain to
+the GDS: its repairs read +15.1 ps of setup before routing, but its route over the kept wires
+stopped twice on a pin without an access point (DRT-1231), and the full route that it fell back to
+in the same session left 549 markers; its own extraction of that dirty layout read setup +4.9 ps
+and hold met in every mode. `make test`, the command that CI runs, passed 9 of 9 checks on the tree
+of commit 2dbb3e3 (21 min 58 s, in an empty build folder with an empty HOME); the later commits
+add the trial stage, change the hold-buffer check and its broken-input test, and records, and
+`make test` was not run again on them.
 
 ![Routed cqi_top, 846.7 x 226.5 um: eight slices in two rows about the spine](doc/images/cqi_top_routed.png)
 
@@ -61,7 +68,7 @@ test, named in its commit message.
 | slice outline | 53% utilization, about 2:1 | 195.7 x 92.1 um (18,017.7 um2), 53.0%, aspect 2.13 | `scripts/check_outline.tcl`, 2_floorplan of 1606c28 |
 | top outline | plan: 510 to 610 x 205 um | 846.7 x 226.5 um (191,807.5 um2), spine 40.2 um | 2_floorplan of aab2a80 |
 | SLVT share | at most 35% of cells | slice 20.4%, top 16.1%, block 20.1% | `make check-vt-share`, routed slice of 1606c28 and top of 3b84612 |
-| hold buffers | under 10% of cell area | slice 2.52%, top 9.84% (7,877 buffers); pass | `make check-hold-buffers`, same |
+| hold buffers | under 10% of cell area, each level and the block | slice 2.52%, top 9.99% (7,991 buffers, the flow's own hold chains and slice-input delays now counted), block 3.16%; pass | `make check-hold-buffers` (commit f24127c), same databases |
 | scan chains | 6 a level, within 5%, lockups at clock changes | slice 809 to 810, top 1,014 to 1,018, 2 lockups, no synchronizer first stage before a lockup or at a chain end, each top chain ending on `u_cqi_select/g_curve[k].entry[0]`; pass; sign-off's crossings pass in both whole runs | `make check-chains`, same |
 | shift simulation | all 54 chains, four phases, final netlists | 54 of 54 pass on the netlists of the flow of 3b84612 with the tester-sequence monitor (1,166 s); with fast-corner delays on the clock and scan paths 54 of 54 on aab2a80 | `make shift-sim`, same; `make shift-sim-sdf` |
 | clock trees | skew at most 94 ps, slices within 47 / 250 ps of the top | slice 28.2 ps; top `core_clk` 92.8 ps at SS (589.1 to 681.9 ps, mean 615.3 ps) and 57.3 ps at FF, `fab_clk` 52.6 and 33.1 ps, `scan_clk0` 92.8 ps at SS and 98.0 ps at FF: fails, the spread coming from 295 clock-pin buffers that delay capture registers for setup; slices 4.4 to 23.2 ps after the top's mean in func at SS | `make check-clock-tree`, routed top of 3b84612 |
@@ -91,8 +98,14 @@ keys without a colon. In short:
   after routing had not been under the 25 ps margin before it. A detailed route of only the
   changed nets over the kept wires was tried once and read 394,312 markers at a fifth of its first
   pass. The useful-skew step refuses nine `u_job_control/reg_rdata[*]` and `u_ce_link` registers
-  for lack of hold slack at D. The next step is a route that keeps the unchanged nets' wires, so
-  that the view before routing holds after it.
+  for lack of hold slack at D. A stage that keeps the unchanged nets' wires was tried
+  (`runs/top_polish.rst`): its clock window, slice-pin margin and repairs read +15.1 ps before
+  routing; the route over the kept wires stopped twice on DRT-1231 at
+  `u_cqi_select/g_curve[4].entry[*]`, where the router also reads about 545 spacing markers
+  between the gated clock nets and the supply rails on the reloaded routes, and the full route that
+  followed in the same session ended 64 passes with 549 markers (setup +4.9 ps and hold met on its
+  own extraction). The next step is to route in a session of its own, from a saved unrouted
+  database.
 * Hold, open before the last repair on `scan_in[25]` into `u_slice_4` (-20.2 ps at SS), is met in
   every mode and corner of both whole runs. The last repair's view keeps every extracted wire
   but those of new cells' nets; the repair commands' own view, which estimates the nets that they
@@ -100,7 +113,14 @@ keys without a colon. In short:
 * The own clock-tree check fails on the top's `scan_clk0` at FF (98.0 ps of spread against 94 ps;
   `core_clk` 92.8 ps at SS): 295 buffers at register clock pins (78, 75 and 142 from the three
   repair stages) delay capture registers for setup, which the check's limit, set so that any
-  register can serve as a port register, does not allow for.
+  register can serve as a port register, does not allow for. The spread ends on one register,
+  `u_mi_combine/subband_value[0]` with three stacked buffers (430.8 ps, 8.5 ps after the next),
+  and on the lockup latch `scan_lockup_2_1014` (332.8 ps, 19.1 ps before the next); the trial stage
+  took one buffer off that register and bounded its useful skew to an 82 ps window, and read
+  89.6 ps before its route.
+* The own hold-buffer check counted only `hold<n>` and `cts_hold_delay_<n>` until commit f24127c,
+  which left out the flow's own hold chains and slice-input delays (114 buffers, 8.3 um2, on the top
+  of 3b84612): that top reads 9.99% with them, under the 10% limit with 0.01 points to spare.
 * A threshold-voltage swap stage after the ECO was tried and dropped: ASAP7's flavors differ in their
   pin shapes, and the swapped cells left 247 nets open in sign-off's LVS.
 * Flat timing of the block on the databases of 3b84612: func and capture fail setup at SS (-12.3 ps,
@@ -133,6 +153,7 @@ keys without a colon. In short:
 | `make gds-slice` | clock tree, routing, hold ECO, fill and GDS of the slice |
 | `make final-views-slice` | the slice's LEF and Liberty from the routed slice, one corner per session |
 | `make gds-top` | the top's placement, clock trunk and tree, repair in the sign-off modes, routing, ECO, three repair stages on extracted routes (`mend-top`, `touch-top`, `retouch-top`), and GDS |
+| `make polish-top` | trial: a further repair on the second pass's extracted routes that routes only the changed nets; not in the chain to the GDS, and it stops when its route leaves markers (`runs/top_polish.rst`) |
 | `make handoff` | the hand-off views of both levels under `build/handoff/` from their final databases and sign-off runs |
 | `make image-congestion-top` | the top's placement by unit and its global-routing congestion |
 | `make check-targets`, `make check-chains`, `make check-clock-tree` | the project's own target checks on the latest databases |
