@@ -135,7 +135,7 @@ fifth run also dropped that pin's net; it read 992 and 551 markers in its first 
 stopped in its third on ``u_cqi_select/g_curve[4].entry[19]$_DFF_P_/SI``. Its fallback, every
 signal wire destroyed and the whole top routed again in the same session, read 12,063 markers after
 its first pass, 1,673, 1,070 and 551 after the next three, and 549 after each of the last 60
-(35 min 26 s, 64 passes, peak 22.6 GB): 545 metal spacing, 3 shorts and one cut spacing, all
+(35 min 26 s, 64 passes, peak 22.6 GB; the whole fifth run took 1 h 43 min at 12 threads): 545 metal spacing, 3 shorts and one cut spacing, all
 around ``u_cqi_select``'s gated clock nets (``g_curve[*].entry_clock`` and their ``clknet_*``
 leaves) against the supply rails on M1 and M2, near x = 329 to 337 um, the same area as the two
 pins without access points. The trials with only three nets dropped read 544 and 545 markers

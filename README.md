@@ -36,9 +36,8 @@ the GDS: its repairs read +15.1 ps of setup before routing, but its route over t
 stopped twice on a pin without an access point (DRT-1231), and the full route that it fell back to
 in the same session left 549 markers; its own extraction of that dirty layout read setup +4.9 ps
 and hold met in every mode. `make test`, the command that CI runs, passed 9 of 9 checks on the tree
-of commit 2dbb3e3 (21 min 58 s, in an empty build folder with an empty HOME); the later commits
-add the trial stage, change the hold-buffer check and its broken-input test, and records, and
-`make test` was not run again on them.
+of commit e8a3630 (21 min 53 s, in an empty build folder with an empty HOME; later commits change
+records only).
 
 ![Routed cqi_top, 846.7 x 226.5 um: eight slices in two rows about the spine](doc/images/cqi_top_routed.png)
 
