@@ -30,7 +30,7 @@ TOP_DIR := $(FLOW_DIR)/cqi_top
 # past placement, and those of the placed copy before. SLICE_VIEWS=DIR on the command line picks.
 PLACED_VIEWS := $(SLICE_DIR)/views_placed
 FINAL_VIEWS := $(SLICE_DIR)/views
-TOP_ROUTE_GOALS := cts-top route-top eco-top mend-top touch-top retouch-top polish-top gds-top
+TOP_ROUTE_GOALS := cts-top route-top eco-top mend-top touch-top retouch-top polish-placed-top polish-top gds-top
 SLICE_VIEWS ?= $(if $(or $(filter $(TOP_ROUTE_GOALS),$(MAKECMDGOALS)),$(wildcard $(SLICE_DIR)/6_final.spef)),$(FINAL_VIEWS),$(PLACED_VIEWS))
 SLICE_VIEW_TARGET := $(if $(filter $(FINAL_VIEWS),$(SLICE_VIEWS)),final-views-slice,abstract-slice)
 
@@ -259,7 +259,7 @@ TOP_ROUTE_INPUTS = $(SLICE_VIEWS)/cqi_slice_slow.lib $(SLICE_VIEWS)/cqi_slice_fa
 # Repair reads the sign-off modes in one session, with the clock gates' SE free in shift
 TOP_MODE_TCL := flow/cqi_top/modes.tcl scripts/free_scan_enable.tcl
 
-.PHONY: cts-top route-top eco-top mend-top touch-top retouch-top polish-top gds-top
+.PHONY: cts-top route-top eco-top mend-top touch-top retouch-top polish-placed-top polish-top gds-top
 # The top's tree and routing scripts are its own: the tree step builds a trunk along the spine and
 # delays the slices' clock pins to the top's registers, and repair keeps the broadcast repeaters
 # of the placement stage.
@@ -308,20 +308,25 @@ retouch-top: touch-top
 	  flow/cqi_top/hold.tcl flow/cqi_top/port_nets.tcl $(TOP_MODE_TCL) $(ROUTE_TCL) -- \
 	  $(call openroad_run,cqi_top,flow/cqi_top/retouch.tcl,5_retouch,SDC_FILE=$(TOP_FLOW_SDC))
 
-# Trial stage, not in the chain to the GDS: repair on the second pass's extracted wires and route
-# only the nets that change. Its detailed route over the kept wires stopped twice on a pin without
-# an access point (DRT-1231), and its fallback left 549 markers (runs/top_polish.rst).
-polish-top: retouch-top
-	$(STAGE) $(TOP_DIR)/5_polish.stamp -o $(TOP_DIR)/5_polish.odb \
+# Last repair: repair on the second pass's extracted wires, then route every net again in a session
+# of its own (runs/top_polish.rst)
+polish-placed-top: retouch-top
+	$(STAGE) $(TOP_DIR)/5_polish_placed.stamp -o $(TOP_DIR)/5_polish_placed.odb \
 	  $(TOP_DIR)/5_retouch.odb $(TOP_DIR)/5_retouch_final.spef $(TOP_ROUTE_INPUTS) flow/cqi_top/polish.tcl \
 	  flow/cqi_top/skew.tcl flow/cqi_top/spef_drop.py flow/cqi_top/hold.tcl flow/cqi_top/port_nets.tcl \
 	  $(TOP_MODE_TCL) $(ROUTE_TCL) -- \
-	  $(call openroad_run,cqi_top,flow/cqi_top/polish.tcl,5_polish,SDC_FILE=$(TOP_FLOW_SDC))
+	  $(call openroad_run,cqi_top,flow/cqi_top/polish.tcl,5_polish_placed,SDC_FILE=$(TOP_FLOW_SDC))
 
-gds-top: retouch-top
+polish-top: polish-placed-top
+	$(STAGE) $(TOP_DIR)/5_polish.stamp -o $(TOP_DIR)/5_polish.odb -o $(TOP_DIR)/5_polish_final.spef \
+	  $(TOP_DIR)/5_polish_placed.odb $(TOP_ROUTE_INPUTS) flow/cqi_top/polish_route.tcl flow/cqi_top/port_nets.tcl \
+	  $(TOP_MODE_TCL) $(ROUTE_TCL) -- \
+	  $(call openroad_run,cqi_top,flow/cqi_top/polish_route.tcl,5_polish,SDC_FILE=$(TOP_FLOW_SDC))
+
+gds-top: polish-top
 	$(STAGE) $(TOP_DIR)/6_final.stamp -o $(TOP_DIR)/6_final.odb -o $(TOP_DIR)/6_final.def \
-	  $(TOP_DIR)/5_retouch.odb $(TOP_ROUTE_INPUTS) flow/scripts/finish.tcl $(ROUTE_TCL) -- \
-	  $(call openroad_run,cqi_top,flow/scripts/finish.tcl,6_final,SDC_FILE=$(TOP_FLOW_SDC) FINISH_FROM=5_retouch)
+	  $(TOP_DIR)/5_polish.odb $(TOP_ROUTE_INPUTS) flow/scripts/finish.tcl $(ROUTE_TCL) -- \
+	  $(call openroad_run,cqi_top,flow/scripts/finish.tcl,6_final,SDC_FILE=$(TOP_FLOW_SDC) FINISH_FROM=5_polish)
 	$(STAGE) $(TOP_DIR)/6_gds.stamp -o $(TOP_DIR)/6_final.gds \
 	  $(TOP_DIR)/6_final.def $(KLAYOUT_TECH) $(SLICE_DIR)/6_final.gds $(SLICE_VIEWS)/cqi_slice.lef -- \
 	  $(MAKE) --no-print-directory do-gds-cqi_top

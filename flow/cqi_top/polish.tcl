@@ -1,25 +1,21 @@
-# Last repair on the routes of the second pass, routing again only the nets that it changes
+# Last repair on the extracted routes of the second pass; the route follows in a session of its own
 #
-# Status: a trial, not in the chain to the GDS (runs/top_polish.rst). Its repairs reached +15.1 ps
-# of setup at SS in their own view, but the detailed route over the kept wires stopped twice on a
-# pin without an access point (DRT-1231, u_cqi_select/g_curve[4].entry[20]/D, then entry[19]/SI),
-# and the full route that follows in the same session ended its 64 passes with 549 markers, 545 of
-# them metal spacing between u_cqi_select's gated clock nets and the supply rails on M1 and M2.
-# The stage now stops when its route leaves markers.
+# This stage repairs and saves the placed, globally routed top without signal wires (5_polish_placed);
+# flow/cqi_top/polish_route.tcl routes every net along the saved guides (5_polish). Runs and their
+# results: runs/top_polish.rst.
 #
-# Each earlier repair stage destroyed every signal wire and routed the whole top again along its
-# guides. On the second pass (flow/cqi_top/retouch.tcl) that moved single paths by up to 34 ps, and
-# the worst path after routing had not been under the pass's 25 ps margin before: setup at sign-off
-# was -12.3 ps at SS in func and capture, u_mi_combine/word_address[0] to the g_subband[12]
-# accumulators, which are the earliest-clocked registers of the top. This stage keeps the wires of
-# every net that it does not change. The detailed router then skips every net that still has its
-# wire in its first three passes and routes only the nets without one; later passes touch other
-# nets only next to a marker. A trial on the second pass's database (three nets dropped, no
-# extraction in the session) read 16 markers at a tenth of the first pass and 544 at its end.
-# An earlier trial that extracted the routes in the routing session read 394,312 at a fifth, so
-# this session extracts nothing before it routes: it reads the SPEF that the second pass wrote from
-# its saved routes.
+# The second pass (flow/cqi_top/retouch.tcl) left setup at -12.3 ps at SS in func and capture at
+# sign-off, u_mi_combine/word_address[0] to the g_subband[12] accumulators, which are the
+# earliest-clocked registers of the top. Its repairs had worked to a 25 ps margin on estimated
+# wires, and its full route moved single paths by up to 34 ps. This stage repairs on the second
+# pass's extracted wires, reading the SPEF that the second pass wrote from its saved routes, and
+# estimates only the nets that it changes, with a 15 ps margin.
 #
+# The stage first tried to keep the wires of every unchanged net and route only the changed ones.
+# That route stopped on pins without an access point (DRT-1231), and the routes that the router
+# read back from the second pass carried 545 markers at u_cqi_select's gated clock nets; every
+# signal net is now routed again, as in every earlier repair stage.
+
 # The stage also keeps the clock spread that the own clock-tree check allows (94 ps over the top's
 # registers in each mode and corner). The second pass's routes read 98.0 ps in shift at FF: a
 # lockup latch 19 ps before every other register, and u_mi_combine/subband_value[0], whose three
@@ -544,20 +540,6 @@ foreach net [$block getNets] {
     dict set reroute $name $net
   }
 }
-# Pins that the detailed router found without an access point on a first run of this stage, in its
-# third pass, which stopped it (DRT-1231). Their nets are routed again as well, so that the router
-# gives their pins access points before it routes.
-foreach pin_name {u_cqi_select/g_curve[4].entry[20]$_DFF_P_/D} {
-  set pin [sta::find_pin $pin_name]
-  if {$pin eq "" || $pin eq "NULL"} {
-    puts "Pin $pin_name not found"
-    continue
-  }
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {$net ne "NULL"} {
-    dict set reroute [$net getName] $net
-  }
-}
 set dropped 0
 dict for {name net} $reroute {
   if {[$net getWire] ne "NULL"} {
@@ -568,45 +550,22 @@ dict for {name net} $reroute {
 puts "Added, resized or moved cells: $changed_cells; nets to route: [dict size $reroute], wires dropped: $dropped"
 
 global_route -end_incremental -congestion_report_file $report_dir/5_polish_congestion.rpt
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
-  }
-}
-puts "Signal nets without a wire before detailed routing: $unrouted"
-if {[catch {detailed_route -output_drc $report_dir/5_polish_drc.rpt -save_guide_updates -verbose 1} message]} {
-  # Fall back to routing every signal net again along its guides, as the earlier repair stages do
-  puts "Detailed route over the kept wires stopped: $message; every signal net is routed again"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $report_dir/5_polish_drc.rpt -save_guide_updates -verbose 1
-}
-# A route with markers left is no result of this stage
-set markers 0
-if {[file exists $report_dir/5_polish_drc.rpt]} {
-  set drc [open $report_dir/5_polish_drc.rpt]
-  foreach line [split [read $drc] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $drc
-}
-puts "Markers left by the detailed route: $markers"
-if {$markers > 0} {
-  error "detailed route left $markers markers ($report_dir/5_polish_drc.rpt)"
-}
-source $::env(FLOW_SCRIPTS)/supply_check.tcl
-source flow/cqi_top/port_nets.tcl
-save_stage 5_polish
 
-# Time the modes on the new routes, as sign-off will read them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $level_dir/5_polish_final.spef
-read_mode_spef $level_dir/5_polish_final.spef
-report_modes 5_polish_routed
+# Drop every other signal wire as well: the detailed route runs in a session of its own
+# (flow/cqi_top/polish_route.tcl), over every net along the guides saved here.
+# Two runs of this stage routed only the changed nets over the kept wires, in this session. Both
+# stopped in their third pass on a u_cqi_select pin without an access point (DRT-1231), and the
+# full route that followed in the same session ended with 549 markers around u_cqi_select's gated
+# clock nets. Trials that routed three nets over the second pass's kept wires in a fresh session
+# read 545 markers at the end of their first pass, at the same gated clock nets. Every earlier
+# repair stage routed every net again along its guides and ended with none.
+set dropped 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+}
+puts "Further signal wires dropped: $dropped"
+source flow/cqi_top/port_nets.tcl
+save_stage 5_polish_placed
