@@ -40,36 +40,36 @@ cqi_top-func,bench_job_cycles,57764
 cqi_top-func,bench_load_end_ns,167264
 cqi_top-func,bench_load_start_ns,3431.1
 cqi_top-func,bench_mac_columns,1
-cqi_top-func,cell_area_um2,5834.13
+cqi_top-func,cell_area_um2,5835.27
 cqi_top-func,core_area_um2,189494
 cqi_top-func,die_area_um2,191807
 cqi_top-func,excepted_endpoints,38753
 cqi_top-func,exceptions,13
-cqi_top-func,hold_slack_ns,0.003401
+cqi_top-func,hold_slack_ns,0.00434
 cqi_top-func,interval_times_columns,48
 cqi_top-func,max_delays_ns,3.443
 cqi_top-func,period_ns,0.943
-cqi_top-func,power_mw,171.242
-cqi_top-func,setup_slack_ns,-0.012302
+cqi_top-func,power_mw,171.234
+cqi_top-func,setup_slack_ns,0.005141
 cqi_top-func,synth_cells,29941
 cqi_top-func,timed_endpoints,25037
-cqi_top-func,wire_length_um,549390
+cqi_top-func,wire_length_um,549408
 cqi_top-shift,bench_interval_cycles,48
 cqi_top-shift,bench_job_cycles,57764
 cqi_top-shift,bench_load_end_ns,167264
 cqi_top-shift,bench_load_start_ns,3431.1
 cqi_top-shift,bench_mac_columns,1
-cqi_top-shift,cell_area_um2,5834.13
+cqi_top-shift,cell_area_um2,5835.27
 cqi_top-shift,core_area_um2,189494
 cqi_top-shift,die_area_um2,191807
 cqi_top-shift,excepted_endpoints,38753
 cqi_top-shift,exceptions,13
-cqi_top-shift,hold_slack_ns,0.003401
+cqi_top-shift,hold_slack_ns,0.00434
 cqi_top-shift,interval_times_columns,48
 cqi_top-shift,max_delays_ns,3.443
 cqi_top-shift,period_ns,0.943
-cqi_top-shift,power_mw,68.0906
-cqi_top-shift,setup_slack_ns,-0.012302
+cqi_top-shift,power_mw,68.0902
+cqi_top-shift,setup_slack_ns,0.005141
 cqi_top-shift,synth_cells,29941
 cqi_top-shift,timed_endpoints,25037
-cqi_top-shift,wire_length_um,549390
+cqi_top-shift,wire_length_um,549408

@@ -1,11 +1,13 @@
-Last repair on kept routes: only the changed nets are routed again
-==================================================================
+Last repair on extracted routes, routed in a session of its own
+===============================================================
 
 The last repair stage's second pass (``runs/top_touch.rst``, flow of 3b84612) left setup at
 -12.3 ps at SS in func and capture (11 endpoints, TNS -39.7 ps), and the own clock-tree check
 failing on ``scan_clk0`` at FF (98.0 ps of spread against 94 ps). This record covers the stage
-added after it: ``flow/cqi_top/polish.tcl`` (``make polish-top``, database ``5_polish``; the finish
-starts from it).
+added after it: ``flow/cqi_top/polish.tcl`` repairs and saves the placed top without signal wires
+(``make polish-placed-top``, database ``5_polish_placed``), and ``flow/cqi_top/polish_route.tcl``
+routes every net in a session of its own (``make polish-top``, database ``5_polish``). The finish
+and the GDS start from ``5_polish`` since commit aea9aed.
 
 Causes read
 -----------
@@ -143,37 +145,33 @@ after their first pass as well, so these markers are in the router's reading of 
 pass's saved routes, which its own route had ended with none; the gated clock nets carry the
 tree's non-default rule. The cause was not examined further.
 
-The stage then saved ``5_polish``; it now stops when its route leaves markers, and it is not in the
-chain to the GDS: ``make gds-top`` finishes from ``5_retouch`` as before, so the top's sign-off
-figures stay those of the flow of 3b84612.
+The fifth run then saved ``5_polish`` with its markers. Timing of the fallback's routes (the
+stage's own extraction of that database, 549 markers left): setup +4.9 ps at SS in func and
+capture, hold met in every mode and corner (func +20.2 ps SS and +3.3 ps FF; shift +14.7 ps SS and
++4.1 ps FF). These figures are of a layout with markers and had no sign-off run; the sixth run
+below replaced that database.
 
-Timing of the fallback's routes (the stage's own extraction of ``5_polish``, 549 markers left):
-setup +4.9 ps at SS in func and capture, hold met in every mode and corner (func +20.2 ps SS and
-+3.3 ps FF; shift +14.7 ps SS and +4.1 ps FF). The view before routing had read +15.1 ps of setup,
-so this full reroute took 10.2 ps from the worst path, inside the 15 ps margin. These figures are
-of a layout with markers and have no sign-off run; they say that the repairs on the rebuilt view,
-with the clock window and the slice margin, hold through a full reroute once that route ends
-clean.
+Sixth run: route in a session of its own
+-----------------------------------------
 
-Own checks
-----------
+The stage was split in two (commit aea9aed). The repair session is unchanged up to its
+legalization and incremental global route; it then drops every other signal wire (42,973) and saves
+``5_polish_placed``. A new session reads that database and routes every net along the saved
+guides. ``make polish-top FLOW_THREADS=12`` on the flow of aea9aed:
 
-* ``make check-hold-buffers`` on the databases of the flow of 3b84612 with the corrected count
-  (commit f24127c): slice 2.52%, top 9.99% (7,991 buffers, 582.7 of 5,834.1 um2), block 3.16%;
-  pass. No own check ran on ``5_polish``, which is not finished.
-* ``tests/check_targets_rejects.sh``: every broken case rejected, ``named_delays`` among them.
+* Repairs: the same steps and figures as the fifth run (two useful-skew buffers off, setup repair,
+  30 skew buffers, 17 hold buffers off, 2 slice-input delays; 43 added, resized or moved cells,
+  120 nets changed); own view before routing +15.1 ps of setup at SS, hold met.
+* Detailed route of all 43,121 signal nets: 8,096 markers after the first pass, 838, 384 and 2 after
+  the next three, and 0 after the fifth (39 min 48 s, peak 15.9 GB). The whole stage took
+  81 min 24 s.
+* Own extraction of ``5_polish``: setup +5.1 ps at SS in func and capture (+148.9 ps at FF), shift
+  setup +165.1 ps; hold +23.9 ps at SS and +6.4 ps at FF in func and capture, +14.7 ps at SS and
+  +4.3 ps at FF in shift. The full reroute took 10.0 ps from the worst setup path of the view
+  before routing, inside the 15 ps margin.
 
-Next step
----------
+The same placement that the fifth run's fallback could not route clean in 64 passes ended with no
+marker in five passes here. The two routes differ in that the fallback ran in the session whose
+route over kept wires had stopped on DRT-1231, and in that this session started without any
+signal wire; which of the two made the fallback stall was not isolated.
 
-Split the stage in two: the repairs save an unrouted database, and the route runs in a session of
-its own, so that a route that stops leaves no state behind for the next one. Route again, with the
-changed nets, every net of the gated clock branches that the router reads with markers, or route
-the whole top again along its guides in that fresh session, which ended with no marker in each
-earlier repair stage. Then finish, and run both whole sign-off runs and the own checks.
-
-Dev probes behind this record (not in the flow): the routing trials and per-register clock dumps ran
-from ``build/own_checks/dev`` (``incr2.tcl``, ``incr3.tcl``, ``clock_dump.tcl``) and are not
-committed. A session that would have read the broadcast path into ``u_slice_7`` in the abstract
-view did not finish within its 30 minute limit, so the flat-against-abstract gap was again not
-examined.
