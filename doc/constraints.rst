@@ -314,6 +314,14 @@ Cell and net delays are derated by 5% early and late for on-chip variation. The 
 typical view, so their cell delays are derated by 10%. Timing figures that pass through an SRAM are
 therefore estimates.
 
+The slice's abstract views do not carry these derates: ``write_timing_model`` leaves the SDC's
+timing derates out, and the views' scalar arcs are written at zero input slew. At the top, the
+views' delay arcs (slice outputs) take the top's derate, but their setup and hold arcs (slice
+inputs) read the slice's side without on-chip variation: on ``ce_data[79]`` into ``u_slice_7`` the
+view is 27.1 ps optimistic against flat timing (18.5 ps of derate, 8.6 ps of slew;
+``runs/top_polish.rst``). Flat timing of the block (``scripts/flat_timing.tcl``) reads these paths
+with the derates and is the check that covers them; it is not yet closed.
+
 Exceptions
 ----------
 

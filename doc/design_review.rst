@@ -192,9 +192,12 @@ new floorplan before the first full run of it, and on that run's tree stage.
        stage's view had above its margin. The last repair's two passes (flow of 3b84612) add 75
        and 142 more; setup misses by 12.3 ps on the routed top, and the 295 clock-pin buffers
        widen the spread to 92.8 ps at SS and 98.0 ps at FF on ``scan_clk0``, where
-       ``make check-clock-tree`` now fails.
+       ``make check-clock-tree`` fails. The last repair stage (flow of aea9aed) takes useful-skew
+       buffers off the latest registers and skews only inside an 82 ps window: setup passes at
+       sign-off (+5.1 ps at SS), and the check passes again (``core_clk`` 80.0 ps at SS,
+       ``scan_clk0`` 88.2 ps at FF).
      - tree stage logs (``runs/top_gate_copies.rst``), ``runs/top_stitch_eco.rst``,
-       ``runs/top_mend.rst``, ``runs/top_touch.rst``
+       ``runs/top_mend.rst``, ``runs/top_touch.rst``, ``runs/top_polish.rst``
    * - C2
      - ``insert_buffer`` in a session whose detailed placer has not yet run stops with a
        floating-point exception, so the clock retrim on the global routes crashed.

@@ -26,7 +26,7 @@ jitter and pin-to-pin skew inside the uncertainty that the block was signed off 
      - 417.9, 0 (south)
      - 943 ps
      - 30 / 8 ps
-     - 615 / 383 ps
+     - 611 / 378 ps
    * - ``fab_clk``
      - 417.8, 226.5 (north)
      - 2,500 ps
@@ -36,13 +36,14 @@ jitter and pin-to-pin skew inside the uncertainty that the block was signed off 
      - 418.0 to 418.3, 0 (south)
      - 5,000 ps, rising 1,250 ps apart
      - 30 / 8 ps
-     - 630 / 390 (``scan_clk0``) ps
+     - 625 / 387 (``scan_clk0``) ps
 
 ``core_clk`` and ``fab_clk`` are asynchronous, and no path between them needs their phase. The
 insertion delays are the mean arrivals at the top's registers on the routed top of the flow of
-commit 3b84612 (``make check-clock-tree``: ``core_clk`` 615.3 ps at SS and 382.4 ps at FF, with
-92.8 ps of spread at SS, with 295 buffers at register clock pins that delay capture for setup; the
-check fails on ``scan_clk0`` at FF, 98.0 ps of spread against its 94 ps). They may still move, because the top's timing is still open. The block's Liberty view carries them
+commit aea9aed (``make check-clock-tree``: ``core_clk`` 610.8 ps at SS and 378.4 ps at FF, with
+80.0 ps of spread at SS; ``scan_clk0`` 625.4 ps at SS and 386.5 ps at FF, 88.2 ps of spread at
+FF against the check's 94 ps; buffers at register clock pins delay capture registers for setup).
+They may still move, because flat timing of the block is still open. The block's Liberty view carries them
 in its port arcs, and its port budgets count from them, so your own paths to and from the block
 need no further allowance for the block's tree. The slices are balanced against the top inside the
 block. The four shift clocks must keep their order and spacing at the pins to within the hold
@@ -149,6 +150,9 @@ and short excerpts are kept in ``runs/``.
 Open items
 ----------
 
-The block is not yet signed off at the top level. Setup (-11.4 ps at SS) and hold on one scan
-input into ``u_slice_4`` (-20.2 ps at SS in shift) are still open, and the figures in these notes may move with them. The README and ``signoff/pending`` list each open item with its
-figure.
+The block is not yet released. The top's whole sign-off runs pass every check (flow of commit
+aea9aed), but the project's own flat timing of the block misses setup by 0.9 ps at SS on two paths
+from the top into slices 3 and 7: the slice's Liberty views leave out the on-chip-variation derate
+and the input slew on the slice's side of slice-input checks. The figures in these notes may move
+when the top is built again with views that carry them. The README and ``signoff/pending`` list each
+open item with its figure.

@@ -4,16 +4,20 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 has not been made. The slice is signed off, and the top is not: its setup is still
-open, as listed below. The figures in these notes come from the top of the flow of commit 3b84612,
-whose whole sign-off runs ran on the tree of commit 0ec6a6b (which changed records only), and the
-slice built at commit 1606c28, whose netlist and placement the later commits leave unchanged.
+Release 1.0 has not been made. The slice is signed off. The top passes every check of its whole
+sign-off runs, and the project's own flat timing of the block still misses setup by 0.9 ps on two
+paths into the slices, as listed below. The figures in these notes come from the top of the flow of
+commit aea9aed, whose whole sign-off runs ran on its tree and again on the tree of commit 8f2b915
+(which changed records only), and the slice built at commit 1606c28, whose netlist and placement
+the later commits leave unchanged.
 
 Signed off
 ~~~~~~~~~~
 
 ``cqi_slice`` has SIGNOFF PASS in the func and the shift workload, and again with ``--release``
-(29 checks passed in each), on the RTL of commit 9a1ab1a.
+(29 checks passed in each), on the RTL of commit 9a1ab1a. ``cqi_top`` passed every check of both whole sign-off runs on the
+tree of aea9aed but read SIGNOFF FAIL, on a stale pending row for its slack; the runs on the tree
+of 8f2b915, without that row, had not ended when this was written.
 
 Figures
 ~~~~~~~
@@ -26,19 +30,19 @@ Figures
      - top
    * - setup at SS
      - +5.7 ps
-     - -12.3 ps (11 endpoints, TNS -39.7 ps)
+     - +5.1 ps (func and capture)
    * - hold, worst corner
      - +6.8 ps
-     - +3.4 ps (func, FF)
+     - +4.3 ps (shift, FF)
    * - slew
      - pass
-     - pass, worst 266.7 ps against 320 ps
+     - pass
    * - clock skew at SS
      - 28.2 ps
-     - 92.8 ps, insertion 615 ps (the own check fails on ``scan_clk0`` at FF, 98.0 ps)
+     - 80.0 ps, insertion 611 ps (the own check passes; ``scan_clk0`` at FF 88.2 ps)
    * - hold buffers
      - 2.52%
-     - 9.99% (the flow's own hold chains counted since commit f24127c; block 3.16%)
+     - 9.97% (block 3.16%)
    * - static IR drop
      - 0.209% func, 0.046% shift
      - 1.85% func, 0.76% shift
@@ -46,19 +50,19 @@ Figures
      - clean
      - 0 markers; DRC (391 of 1,955 windows), LVS and routing pass
    * - shift simulation
-     - 54 of 54 chains through the whole block (1,166 s, netlists of the flow of 3b84612)
+     - 54 of 54 chains through the whole block (netlists of the flow of aea9aed)
      -
    * - flat timing of the block
      -
-     - func and capture: setup -12.3 ps at SS, hold +0.5 ps at FF; shift passes
+     - func and capture: setup -0.9 ps at SS on two paths into the slices, hold +3.6 ps at FF; shift passes
 
 Open items
 ~~~~~~~~~~
 
-The open items, each with its figure and its run, are in ``signoff/pending`` and in the README. A
-further repair stage that routes only the changed nets (``make polish-top``) was tried on the top
-of 3b84612 and is not part of this release's flow: its route did not finish clean
-(``runs/top_polish.rst``).
+The open items, each with its figure and its run, are in ``signoff/pending`` and in the README.
+The one that stops the release is flat timing: the slice's Liberty views leave out the on-chip
+variation derate and the input slew on the slice's side of every slice-input check, which the
+top's sign-off reads through them (``runs/top_polish.rst``).
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -81,7 +85,8 @@ hand-off views under ``build/handoff/``, and ``make handoff-excerpts`` the short
 ``runs/``.
 
 ``make signoff`` has not yet been run end to end from a clean checkout. On this machine the top's
-stages of the flow of 3b84612 take about 6 hours from placement to GDS (placement 10 minutes, tree
-6 and repair 22 at 6 threads, routing 86 at 7, ECO 60, second repair stage 55, the last repair's
-two passes 57 and 61, and finish 8 at 12), and the two whole sign-off runs of the top 73 minutes
-side by side at 6 cores each, so a clean build would not finish within five hours.
+stages of the flow of aea9aed take about 7 hours 25 minutes from placement to GDS, summed from
+each stage's last run (placement 10 minutes, tree 6 and repair 22 at 6 threads, routing 86 at 7,
+ECO 60, second repair stage 55, the last repair's passes 57, 61 and 81, and finish 7 at 12), and
+the two whole sign-off runs of the top about 85 minutes side by side at 6 cores each, so a clean
+build would not finish within five hours.

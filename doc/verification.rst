@@ -238,17 +238,18 @@ Not yet verified
 ----------------
 
 * The shift simulation passed all 54 chains on the routed slice of commit 1606c28 and the routed top
-  of the flow of commit 3b84612 (1,166 s, zero delay, ``make shift-sim``). With fast-corner delays on the clock and scan
-  paths it passed 54 of 54 on the routed top of aab2a80 (5,062 s), and with every cell annotated it
-  passed the top and slice 0 (12 of 12, 5,942 s). The whole block with every cell annotated was not
-  run (estimated over 8 h).
-* Flat timing on the routed top of the flow of 3b84612 (``make flat-timing``, one session a mode):
-  shift passes; func and capture fail setup at SS by 12.3 ps (TNS -77.1 ps), on the sign-off's
-  accumulator paths and on broadcast paths into ``u_slice_3`` and ``u_slice_7`` (down to -8.4 ps)
-  that the top's abstract view of the slice passes. Why the abstract view reads those paths better
-  was not examined. The func and capture sessions end in about 8 minutes since
-  ``scripts/flat_timing.tcl`` sets the false paths after counting the scan flops' clocks; before,
-  they had not ended after 90 minutes.
+  of the flow of commit aea9aed (26 min 14 s with the netlists written, zero delay, ``make
+  shift-sim``). With fast-corner delays on the clock and scan paths it passed 54 of 54 on the routed
+  top of aab2a80 (5,062 s), and with every cell annotated it passed the top and slice 0 (12 of 12,
+  5,942 s). The whole block with every cell annotated was not run (estimated over 8 h).
+* Flat timing on the routed top of the flow of aea9aed (``scripts/flat_timing.tcl``, one session a
+  mode): shift passes; func and capture fail setup at SS by 0.9 ps (TNS -1.8 ps) on the broadcast
+  paths from ``u_ce_distribute/ce_data[78]`` into ``u_slice_3`` and ``u_slice_7``, which the
+  top's abstract view of the slice passes. The views were written without the SDC's 5% derate and
+  at zero input slew; on the path read (``ce_data[79]`` into ``u_slice_7``, flow of 3b84612) that
+  made them 27.1 ps optimistic (``runs/top_polish.rst``). The func and capture sessions end in
+  about 8 minutes since ``scripts/flat_timing.tcl`` sets the false paths after counting the scan
+  flops' clocks; before, they had not ended after 90 minutes.
 * The totals registers show a stuck or lost store word only where it changes a partial sum.
 * Icarus reads the RTL only after its assertions are removed and four modules (``gram``, ``project``,
   ``whiten``, ``cqi_select``) are converted by Yosys, because it cannot parse their implication

@@ -58,3 +58,6 @@ top_touch,cqi_top,last repair second pass: own view before routing (func setup a
 top_touch,cqi_top,last repair second pass: own extraction of its routes (func setup at SS; hold at SS in shift),-12.3,-39.7,18.2,,0,,,3b84612
 top_polish,cqi_top,last repair on kept routes (trial): own view before routing (func setup at SS; hold at SS in shift),15.1,0.0,18.2,,,,,9c345eb
 top_polish,cqi_top,last repair on kept routes (trial): own extraction of its fallback full route with 549 markers (func setup at SS; hold at SS in shift),4.9,0.0,14.7,,549,,,9c345eb
+top_polish,cqi_top,last repair routed in a session of its own: own extraction of 5_polish (func setup at SS; hold at SS in shift),5.1,0.0,14.7,,0,,,aea9aed
+top_polish,cqi_top,whole sign-off runs func and shift (setup at SS; worst hold; DRC markers),5.1,0.0,4.3,,0,5835.3,42826,aea9aed
+top_polish,cqi_top,flat timing func (setup at SS; hold at FF),-0.9,-1.8,3.6,,,,,aea9aed

@@ -175,3 +175,115 @@ marker in five passes here. The two routes differ in that the fallback ran in th
 route over kept wires had stopped on DRT-1231, and in that this session started without any
 signal wire; which of the two made the fallback stall was not isolated.
 
+
+Finish and sign-off of the sixth run
+------------------------------------
+
+``make gds-top FLOW_THREADS=12`` finished and streamed the top from ``5_polish`` (6 min 37 s; every
+earlier stage kept). Whole sign-off runs of that top (``signoff run signoff/cqi_top.toml``, func and
+``-D variant=shift``, ``-j 6`` each, side by side, on the tree of aea9aed): 28 checks passed in each,
+and each failed only on slack, with the single item "nothing fails under the pending row
+cqi_top:slack: remove the row". Every timing item passed:
+
+.. list-table:: Sign-off slack, top of the flow of aea9aed, ps
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - +5.1
+     - +104.6
+     - +145.3
+     - +27.3
+     - +19.6
+     - +6.9
+   * - capture
+     - +5.1
+     - +104.6
+     - +145.3
+     - +27.3
+     - +19.6
+     - +6.9
+   * - shift
+     - +165.1
+     - +289.9
+     - +365.3
+     - +14.7
+     - +8.4
+     - +4.3
+
+Router markers 0, DRC 0 (391 of 1,955 windows), LVS, routing, electrical, clocks (skew 88.2 ps),
+IR (func 1.85%, shift 0.76%), power (func 171.2 mW, shift 68.1 mW) passed. The row was removed in
+commit 8f2b915 and both whole runs were started again on that tree; their verdicts are in
+``README.md``.
+
+Own checks on the sixth run's databases
+---------------------------------------
+
+* ``make check-targets``: SLVT share slice 20.4%, top 16.1%, block 20.1%; hold buffers slice
+  2.52%, top 9.97% (7,976 buffers, 581.6 of 5,835.3 um2), block 3.16%; outline 53.0%; pass.
+* ``tests/check_targets_rejects.sh`` (session of commit f24127c): every broken case rejected,
+  ``named_delays`` among them; not run again on these databases.
+* ``make check-chains``: both levels pass (top chains 1,014 to 1,018 flops, 2 lockups).
+* ``make check-clock-tree``: pass. Top ``core_clk`` 80.0 ps at SS (581.8 to 661.8 ps) and
+  55.9 ps at FF; ``scan_clk0`` 80.0 ps at SS and 88.2 ps at FF (332.9 to 421.1 ps; was 98.0 ps);
+  ``fab_clk`` 52.7 and 33.1 ps; slices 8.2 to 27.9 ps after the top's mean in func at SS.
+* ``make shift-sim``: 54 of 54 chains pass (26 min 14 s with the netlists written).
+* Flat timing (``scripts/flat_timing.tcl``, one mode a session, 2 threads each, side by side):
+  shift passes (setup +165.1 ps, hold +14.7 ps SS and +4.3 ps FF; 570 s). Func and capture fail
+  setup at SS by 0.9 ps on two endpoints (TNS -1.8 ps): ``u_ce_distribute/ce_data[78]`` into
+  ``u_ce_store/link_data[78]`` of ``u_slice_3`` and ``u_slice_7``; hold passes (+25.3 ps SS,
+  +3.6 ps FF); 467 s each. The accumulator paths of ``u_mi_combine/g_subband[12]`` pass flat.
+
+Why the abstract view reads slice inputs better than flat timing
+----------------------------------------------------------------
+
+Read on the databases of the flow of 3b84612, path ``u_ce_distribute/ce_data[79]`` to
+``u_slice_7/u_ce_store/link_data[79]``, func at SS. The top's timing with the slice's slow
+Liberty view (a dev session with ``report_checks -to u_slice_7/ce_data[79]``) reads +18.7 ps;
+flat timing reads -8.4 ps: 27.1 ps apart. Both take the launch clock through ``u_core_clock_mux``
+and the capture clock through the ``core_clk_feed`` branch, so neither gives any clock
+reconvergence credit, and the paths agree to the last repeater before the slice (1,316.1 ps); the
+view's session reads the slice pin's data at 1,319.0 ps and its clock 331.1 ps after the edge.
+
+* The slice alone (its routed database and SPEF, the SDC as the view session reads it, no driving
+  cell): from the pin to D 135.4 ps late-derated, capture clock 228.8 ps early-derated, library
+  setup 18.3 ps, which gives a setup arc of -75.1 ps. The view's arc for that pin, falling data, is
+  -93.6 ps: 135.4 / 1.05 - 228.8 / 0.95 + 18.3 = -93.6 ps. The view is the path without the 5%
+  derate, 18.5 ps optimistic. (OpenSTA's ``write_timing_model`` leaves the SDC's timing derates
+  out of the model.)
+* Flat, the same slice path reads 145.3 ps from the pin to D, and the capture clock 561.2 ps after
+  the edge, 230.1 ps past the pin's 331.1 ps: the top drives the data pin with a 27 ps slew where
+  the view's scalar arcs were written at zero slew, 8.6 ps more in all.
+
+The same reading over every slice input (a dev session on the routed slice in func at SS: each
+input port's worst slack with the SDC's derates and with every derate set to 1.0): the derates cost
+up to 36.5 ps of setup (``mi_write``; 31.4 ps on ``ce_data[79]``) and up to 32.0 ps of hold
+(``scan_in[0]``). These include the derate on the clock arrival that each port's input delay is
+referenced to (5% of about 272 ps, some 13.6 ps), so the slice's own side, which the views leave
+out, is estimated at up to about 23 ps of setup and 18 ps of hold, before the slew.
+
+The views' delay arcs (slice outputs) are derated by the top's own derate; their check arcs
+(slice inputs, setup and hold) are not, so every slice-input check of the top reads the slice's
+side without on-chip variation. This stage's 20 ps of extra setup uncertainty at the slices' clock
+pins left two of these paths 0.9 ps short. A remedy changes every top stage's inputs: views written
+with the derate and the input slew folded into the check arcs, or setup and hold margins on the
+slice pins in the top's constraints. Neither was done.
+
+Next step
+---------
+
+Write the slice views with the derate and the delivered slew in their check arcs, or add the
+matching margins at the slice pins in the top's constraints, and build the top again from its
+placement; then the whole runs, flat timing and the own checks again.
+
+Dev probes behind this record (not in the flow): the routing trials, per-register clock dumps and
+the abstract-path sessions ran from ``build/own_checks/dev`` (``incr2.tcl``, ``incr3.tcl``,
+``clock_dump.tcl``, ``abstract_path3.tcl``, ``slice_arc.tcl``, ``slice_derate_gap.tcl``) and are not committed. Two earlier
+attempts at the abstract path, with ``-through`` the slice pin, ran over 20 minutes without a report
+and were stopped.
