@@ -4,8 +4,8 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 has not been made. The slice is signed off. The top passes every check of its whole
-sign-off runs, and the project's own flat timing of the block still misses setup by 0.9 ps on two
+Release 1.0 has not been made. The slice is signed off. The top has SIGNOFF PASS in both
+workloads, and the project's own flat timing of the block still misses setup by 0.9 ps on two
 paths into the slices, as listed below. The figures in these notes come from the top of the flow of
 commit aea9aed, whose whole sign-off runs ran on its tree and again on the tree of commit 8f2b915
 (which changed records only), and the slice built at commit 1606c28, whose netlist and placement
@@ -15,9 +15,9 @@ Signed off
 ~~~~~~~~~~
 
 ``cqi_slice`` has SIGNOFF PASS in the func and the shift workload, and again with ``--release``
-(29 checks passed in each), on the RTL of commit 9a1ab1a. ``cqi_top`` passed every check of both whole sign-off runs on the
-tree of aea9aed but read SIGNOFF FAIL, on a stale pending row for its slack; the runs on the tree
-of 8f2b915, without that row, had not ended when this was written.
+(29 checks passed in each), on the RTL of commit 9a1ab1a. ``cqi_top``, the top of the flow of aea9aed, has SIGNOFF PASS in the func
+and the shift workload on the tree of 8f2b915 (29 checks passed in each); it has no ``--release``
+run. The release waits for flat timing, an own check, below.
 
 Figures
 ~~~~~~~
@@ -68,12 +68,12 @@ Hand-off views
 ~~~~~~~~~~~~~~
 
 ``make handoff`` ran on the final databases of both levels (the slice of 1606c28 and the top of the
-flow of 3b84612) and their whole sign-off runs, on commit 12d7209, which changed
-records only, and wrote the views of each level under ``build/handoff/``. Its excerpts (timing
-summary for each mode and corner, clock trees, IR for each workload, the chain table) and its
-manifests with each file's checksum are in ``runs/handoff_cqi_slice.txt``,
-``runs/handoff_cqi_top.txt`` and the two ``*_manifest.tsv`` files beside them, written by ``make
-handoff-excerpts``. The views carry the top's open slack.
+flow of aea9aed) and their whole sign-off runs (all four SIGNOFF PASS), on commit 71a098a, and
+wrote the views of each level under ``build/handoff/`` (6 min 15 s). Its excerpts (timing summary
+for each mode and corner, clock trees, IR for each workload, the chain table) and its manifests with
+each file's checksum are in ``runs/handoff_cqi_slice.txt``, ``runs/handoff_cqi_top.txt`` and the
+two ``*_manifest.tsv`` files beside them, written by ``make handoff-excerpts``. The top's views
+inherit the slice views' missing derate on slice-input checks (see Open items).
 
 Rebuilding
 ~~~~~~~~~~

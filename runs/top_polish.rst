@@ -219,8 +219,8 @@ cqi_top:slack: remove the row". Every timing item passed:
 
 Router markers 0, DRC 0 (391 of 1,955 windows), LVS, routing, electrical, clocks (skew 88.2 ps),
 IR (func 1.85%, shift 0.76%), power (func 171.2 mW, shift 68.1 mW) passed. The row was removed in
-commit 8f2b915 and both whole runs were started again on that tree; their verdicts are in
-``README.md``.
+commit 8f2b915 and both whole runs were run again on that tree, with the same figures: SIGNOFF PASS
+in both workloads, 29 checks passed in each (about 85 minutes side by side).
 
 Own checks on the sixth run's databases
 ---------------------------------------

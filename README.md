@@ -11,30 +11,32 @@ PMI, a wideband CQI and 18 subband CQIs. It is built in ASAP7 at 1.06 GHz as eig
 The picture is the routed slice of commit 1606c28, drawn by the slice's finishing stage and reduced by
 `make readme-picture`.
 
-**Status: release 1.0 is not signed off.** The slice has SIGNOFF PASS in both workloads, with and
-without the release bars (`signoff run signoff/cqi_slice.toml`, func and `-D variant=shift`, each
-also with `--release`, on commit 9a1ab1a's RTL and the slice built at 1606c28, whose netlist and
-placement are unchanged since). The top was rebuilt from its placement on the flow of commit
-8b27b34 (`runs/top_stitch_eco.rst`); after its ECO, repair stages on extracted routes follow
-(`runs/top_mend.rst`, `runs/top_touch.rst`, `runs/top_polish.rst`). The last of them
-(`flow/cqi_top/polish.tcl`, `flow/cqi_top/polish_route.tcl`) repairs on the extracted routes of the
-one before with a 15 ps margin, bounds the useful skew to the own clock-tree check's window, and
-routes every net again in a session of its own. On the top of the flow of commit aea9aed, both whole
-sign-off runs (func and shift workloads, on the tree of commit 8f2b915) pass every timing item:
-setup +5.1 ps at SS in func and capture, hold +4.3 ps (shift, FF) and +6.9 ps (func, FF); DRC (391
-of 1,955 windows), LVS, routing (0 router markers), electrical, clocks, crossings, power, IR,
-gate-level simulation and equivalence pass. A first pair of runs on the tree of commit aea9aed read
-SIGNOFF FAIL only because the pending list still held the top's slack row, which nothing failed
-under any more; the row was removed in 8f2b915, and a second pair of whole runs on that tree had not
-ended when this was written. Of the project's own checks
-on these databases, the chain, clock-tree, hold-buffer, Vt-share and outline checks and the shift
-simulation pass; flat timing fails setup in func and capture by 0.9 ps on two broadcast paths into
-`u_slice_3` and `u_slice_7`, which the sign-off's abstract view of the slice passes: the slice's
-Liberty views carry no on-chip-variation derate and no input-slew dependence (27.1 ps optimistic on
-the path read, `runs/top_polish.rst`). The open items are in `signoff/pending` and below. Each
-figure names the commit and run that produced it. `make test`, the command that CI runs, passed 9 of
-9 checks on the tree of commit 8f2b915 (`.ci/run` in a fresh worktree, with an empty build folder
-and an empty HOME, 26 min 51 s; later commits change records and documents only).
+**Status: both levels have SIGNOFF PASS; release 1.0 is not made**, because the project's own flat
+timing of the block still misses setup by 0.9 ps and the top has no `--release` run. The slice has
+SIGNOFF PASS in both workloads, with and without the release bars (`signoff run
+signoff/cqi_slice.toml`, func and `-D variant=shift`, each also with `--release`, on commit
+9a1ab1a's RTL and the slice built at 1606c28, whose netlist and placement are unchanged since). The
+top was rebuilt from its placement on the flow of commit 8b27b34 (`runs/top_stitch_eco.rst`); after
+its ECO, repair stages on extracted routes follow (`runs/top_mend.rst`, `runs/top_touch.rst`,
+`runs/top_polish.rst`). The last of them (`flow/cqi_top/polish.tcl`,
+`flow/cqi_top/polish_route.tcl`) repairs on the extracted routes of the one before with a 15 ps
+margin, bounds the useful skew to the own clock-tree check's window, and routes every net again in a
+session of its own. The top of the flow of commit aea9aed has SIGNOFF PASS in both workloads
+(`signoff run signoff/cqi_top.toml`, func and `-D variant=shift`, on the tree of commit 8f2b915, 29
+checks passed in each), with setup +5.1 ps at SS in func and capture, hold +4.3 ps (shift, FF) and
++6.9 ps (func, FF); DRC (391 of 1,955 windows), LVS, routing (0 router markers), electrical, clocks,
+crossings, power, IR, gate-level simulation and equivalence pass. (A first pair of runs on the tree
+of commit aea9aed read SIGNOFF FAIL only because the pending list still held the top's slack row,
+which nothing failed under any more; the row was removed in 8f2b915.) The top has no `--release`
+run. Of the project's own checks on these databases, the chain, clock-tree, hold-buffer, Vt-share
+and outline checks and the shift simulation pass; flat timing fails setup in func and capture by 0.9
+ps on two broadcast paths into `u_slice_3` and `u_slice_7`, which the sign-off's abstract view of
+the slice passes: the slice's Liberty views carry no on-chip-variation derate and no input-slew
+dependence (27.1 ps optimistic on the path read, `runs/top_polish.rst`). The open items are in
+`signoff/pending` and below. Each figure names the commit and run that produced it. `make test`, the
+command that CI runs, passed 9 of 9 checks on the tree of commit 8f2b915 (`.ci/run` in a fresh
+worktree, with an empty build folder and an empty HOME, 26 min 51 s; later commits change records
+and documents only).
 
 ![Routed cqi_top, 846.7 x 226.5 um: eight slices in two rows about the spine](doc/images/cqi_top_routed.png)
 
