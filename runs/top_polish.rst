@@ -275,6 +275,12 @@ pins left two of these paths 0.9 ps short. A remedy changes every top stage's in
 with the derate and the input slew folded into the check arcs, or setup and hold margins on the
 slice pins in the top's constraints. Neither was done.
 
+A dev session on the top of aea9aed (func, abstract view, ``set_clock_uncertainty`` on
+``u_slice_*/core_clk`` raised by 25 and by 33 ps for setup and 20 ps for hold) read no change: worst
+setup +5.1 ps and hold +6.9 ps, no endpoint under zero, where a 33 ps margin should put the two
+broadcast paths under zero. Whether pin uncertainty reaches the views' check arcs in that session
+was not examined, so a margin at the slice pins has to be shown to act before it is relied on.
+
 Next step
 ---------
 
@@ -284,6 +290,6 @@ placement; then the whole runs, flat timing and the own checks again.
 
 Dev probes behind this record (not in the flow): the routing trials, per-register clock dumps and
 the abstract-path sessions ran from ``build/own_checks/dev`` (``incr2.tcl``, ``incr3.tcl``,
-``clock_dump.tcl``, ``abstract_path3.tcl``, ``slice_arc.tcl``, ``slice_derate_gap.tcl``) and are not committed. Two earlier
+``clock_dump.tcl``, ``abstract_path3.tcl``, ``slice_arc.tcl``, ``slice_derate_gap.tcl``, ``pin_margin.tcl``) and are not committed. Two earlier
 attempts at the abstract path, with ``-through`` the slice pin, ran over 20 minutes without a report
 and were stopped.
