@@ -4,11 +4,16 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-jobs=${SIGNOFF_JOBS:-8}
+# The flow stages take FLOW_THREADS. The slice's sign-off runs share the machine with the top's
+# flow, so they take one job each, and the top's two runs take TOP_JOBS each next to the own checks.
+export FLOW_THREADS=${FLOW_THREADS:-12}
+slice_jobs=${SLICE_JOBS:-1}
+top_jobs=${TOP_JOBS:-6}
 log_dir=build/own_checks/signoff
 mkdir -p "$log_dir"
-results=()
-failed=0
+rm -f "$log_dir"/*.result
+order=()
+begin=$SECONDS
 
 # Run one step, log it and go on whatever its result
 step() {
@@ -22,45 +27,65 @@ step() {
   local verdict=pass
   if [ $status -ne 0 ]; then
     verdict=FAIL
-    failed=$((failed + 1))
-    tail -n 5 "$log" | sed 's/^/   /'
+    tail -n 5 "$log" | sed "s/^/   $name: /"
   fi
-  results+=("$(printf '%-4s  %-18s %6d s  %s' "$verdict" "$name" $((SECONDS - start)) "$log")")
-  echo "-- $name: $verdict ($((SECONDS - start)) s)"
+  printf '%-4s  %-20s %6d s  %s\n' "$verdict" "$name" $((SECONDS - start)) "$log" > "$log_dir/$name.result"
+  echo "-- $name: $verdict ($((SECONDS - start)) s, $((SECONDS - begin)) s in all)"
 }
 
-# Build every level to GDS
+# Build the slice to GDS and write its views
+order+=(gds-slice final-views-slice)
 step gds-slice make --no-print-directory gds-slice
 step final-views-slice make --no-print-directory final-views-slice
-step gds-top make --no-print-directory gds-top
 
-# Run the sign-off command on each level, in the functional and the shift workload
+# Build the top while the slice is signed off in both workloads
+order+=(gds-top power-libs signoff-slice signoff-slice-shift)
+step gds-top make --no-print-directory gds-top &
+{
+  step power-libs make --no-print-directory power-libs
+  step signoff-slice signoff run signoff/cqi_slice.toml --out build/signoff/cqi_slice -j "$slice_jobs" &
+  step signoff-slice-shift signoff run signoff/cqi_slice.toml -D variant=shift \
+    --out build/signoff/cqi_slice_shift -j "$slice_jobs" &
+  wait
+} &
+wait
+
+# Sign off the top in both workloads next to the own checks
 # The top's power counts each slice copy with the slice's run of the same workload.
-step power-libs make --no-print-directory power-libs
+order+=(check-bump-sources signoff-top signoff-top-shift)
+order+=(check-targets check-chains check-clock-tree flat-timing reset-xcheck shift-sim)
 step check-bump-sources make --no-print-directory check-bump-sources
-step signoff-slice signoff run signoff/cqi_slice.toml --out build/signoff/cqi_slice -j "$jobs"
-step signoff-slice-shift signoff run signoff/cqi_slice.toml -D variant=shift \
-  --out build/signoff/cqi_slice_shift -j "$jobs"
-step signoff-top signoff run signoff/cqi_top.toml --out build/signoff/cqi_top -j "$jobs"
+step signoff-top signoff run signoff/cqi_top.toml --out build/signoff/cqi_top -j "$top_jobs" &
 step signoff-top-shift signoff run signoff/cqi_top.toml -D variant=shift \
-  -D slice_run=build/signoff/cqi_slice_shift --out build/signoff/cqi_top_shift -j "$jobs"
+  -D slice_run=build/signoff/cqi_slice_shift --out build/signoff/cqi_top_shift -j "$top_jobs" &
+{
+  step check-targets make --no-print-directory check-targets
+  step check-chains make --no-print-directory check-chains
+  step check-clock-tree make --no-print-directory check-clock-tree
+  step flat-timing make --no-print-directory flat-timing
+  step reset-xcheck make --no-print-directory reset-xcheck
+  step shift-sim make --no-print-directory shift-sim
+} &
+wait
 
-# Run the project's own checks
-step check-targets make --no-print-directory check-targets
-step check-chains make --no-print-directory check-chains
-step check-clock-tree make --no-print-directory check-clock-tree
-step flat-timing make --no-print-directory flat-timing
-step reset-xcheck make --no-print-directory reset-xcheck
-step shift-sim make --no-print-directory shift-sim
-
-echo "== Summary"
-printf '%s\n' "${results[@]}"
+# Sum up, counting a step without a result as failed
+echo "== Summary ($((SECONDS - begin)) s)"
+failed=0
+for name in "${order[@]}"; do
+  if [ -f "$log_dir/$name.result" ]; then
+    cat "$log_dir/$name.result"
+    grep -q '^pass' "$log_dir/$name.result" || failed=$((failed + 1))
+  else
+    echo "FAIL  $name: no result"
+    failed=$((failed + 1))
+  fi
+done
 for name in signoff-slice signoff-slice-shift signoff-top signoff-top-shift; do
   verdict=$(grep -h "^SIGNOFF " "$log_dir/$name.log" 2>/dev/null | tail -n 1)
   echo "$name: ${verdict:-no verdict}"
 done
 if [ $failed -ne 0 ]; then
-  echo "signoff: $failed of ${#results[@]} steps failed"
+  echo "signoff: $failed of ${#order[@]} steps failed"
   exit 1
 fi
 echo "signoff: every step passed"
