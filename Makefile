@@ -10,6 +10,7 @@ SHELL := /usr/bin/env bash
 # =============================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 FLOW_THREADS ?= 8
 FLOW_DIR ?= build/flow
 STAGE := flow/scripts/stage.sh
