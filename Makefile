@@ -265,6 +265,7 @@ TOP_MODE_TCL := flow/cqi_top/modes.tcl scripts/free_scan_enable.tcl
 # delays the slices' clock pins to the top's registers, and repair keeps the broadcast repeaters
 # of the placement stage.
 cts-top: place-top
+	$(if $(filter $(PLACED_VIEWS),$(SLICE_VIEWS)),$(error cts-top: the top was placed with the placed slice's views ($(SLICE_VIEWS)); unset SLICE_VIEWS))
 	$(STAGE) $(TOP_DIR)/5_tree.stamp -o $(TOP_DIR)/5_tree.odb \
 	  $(TOP_DIR)/4_place.odb $(TOP_ROUTE_INPUTS) flow/cqi_top/cts.tcl flow/cqi_top/clock_trunk.tcl $(ROUTE_TCL) -- \
 	  $(call openroad_run,cqi_top,flow/cqi_top/cts.tcl,5_tree,SDC_FILE=$(TOP_FLOW_SDC))

@@ -4,9 +4,16 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The flow stages take FLOW_THREADS. The slice's sign-off runs share the machine with the top's
-# flow, so they take one job each, and the top's two runs take TOP_JOBS each next to the own checks.
-export FLOW_THREADS=${FLOW_THREADS:-12}
+# Let each step's make pick the slice views again
+# make signoff exports the values that it read on starting, and on an empty build folder those
+# name the placed slice's views, which would then reach the top's floorplan.
+unset SLICE_VIEWS
+
+# Pin the flow's threads
+# FLOW_THREADS arrives set to the Makefile's default, so the thread count has a name of its own.
+# The slice's sign-off runs share the machine with the top's flow, so they take one job each, and
+# the top's two runs take TOP_JOBS each next to the own checks.
+export FLOW_THREADS=${SIGNOFF_THREADS:-12}
 slice_jobs=${SLICE_JOBS:-1}
 top_jobs=${TOP_JOBS:-6}
 log_dir=build/own_checks/signoff
