@@ -46,6 +46,15 @@ export FLOW_HOME FLOW_THREADS FLOW_DIR DONT_USE_CELLS SLICE_VIEWS
 openroad_run = env SDC_FILE=$(call sdc_of,$(1)) NETLIST=$(call netlist_of,$(1)) $(4) \
   flow/scripts/openroad.sh $(1) $(2) $(3)
 
+# Pin the threads of the stages that placement and routing results depend on
+# The top's tree repair mirrored two cells more at 12 threads than at 6, so each such stage keeps
+# the count that the release was built with, whatever FLOW_THREADS says.
+SLICE_PINNED := floorplan-slice pdn-slice scan-slice place-slice cts-slice route-slice eco-slice gds-slice
+$(SLICE_PINNED): private override FLOW_THREADS := 8
+place-top cts-top: private override FLOW_THREADS := 6
+route-top: private override FLOW_THREADS := 7
+eco-top mend-top touch-top retouch-top polish-placed-top polish-top slice-eco-top gds-top: private override FLOW_THREADS := 12
+
 .PHONY: flow flow-slice flow-top
 flow: flow-slice flow-top
 flow-slice: timing-slice abstract-slice image-slice check-floorplan-slice

@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 # name the placed slice's views, which would then reach the top's floorplan.
 unset SLICE_VIEWS
 
-# Pin the flow's threads
+# Pin the threads of the stages that the Makefile leaves free
 # FLOW_THREADS arrives set to the Makefile's default, so the thread count has a name of its own.
 # The slice's sign-off runs share the machine with the top's flow, so they take one job each, and
 # the top's two runs take TOP_JOBS each next to the own checks.
