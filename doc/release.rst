@@ -8,8 +8,9 @@ Release 1.0 is commit 62ae919: the top of the flow of that commit and the slice 
 1606c28, whose netlist, placement and flow the later commits leave unchanged. Both levels have
 SIGNOFF PASS with the release bars in the func and the shift workload, every own check passes on
 the databases of that commit, and ``signoff/pending`` is empty. Later commits change records and
-documents only. What is still open is listed below; the main item is that ``make signoff`` has not
-been run from a clean checkout and would take longer than the five hours asked.
+documents, the sign-off script and how the Makefile runs its stages, with no stage's inputs
+changed. What is still open is listed below; the main item is that ``make signoff`` from a clean
+checkout has not run to its end and takes longer than the five hours asked.
 
 Signed off
 ~~~~~~~~~~
@@ -79,8 +80,9 @@ paths, passes (+6.7 ps on that path). Every other sign-off figure is as it was.
 Open items
 ~~~~~~~~~~
 
-* ``make signoff`` has not been run from a clean checkout; on this machine the top's stages alone
-  take about 7 hours 25 minutes (see Rebuilding), over the five hours asked.
+* ``make signoff`` from a clean checkout has not run to its end (see Rebuilding); a whole run
+  takes about 10 hours on this machine, over the five hours asked. The slice's sign-off runs in
+  that clean build failed the ``rtl`` check, with the cause not found.
 * The slice's Liberty views carry no on-chip-variation derate and no input-slew dependence in their
   check arcs (OpenSTA's ``write_timing_model``), so the top's abstract timing of slice inputs is
   optimistic (27.1 ps on the path read, ``runs/top_polish.rst``). The flow's 32 ps margin and flat
@@ -113,9 +115,20 @@ then every own check, and ends with a summary of each step. ``make handoff`` the
 hand-off views under ``build/handoff/``, and ``make handoff-excerpts`` the short excerpts under
 ``runs/``.
 
-``make signoff`` has not yet been run end to end from a clean checkout. On this machine the top's
-stages of the flow of 62ae919 take about 7 hours 30 minutes from placement to GDS, summed from
-each stage's last run (placement 10 minutes, tree 6 and repair 22 at 6 threads, routing 86 at 7,
-ECO 60, second repair stage 55, the last repair's passes 57, 61 and 81, the slice-input ECO 6 and
-finish 6 at 12), and the two whole sign-off runs of the top 76 to 85 minutes side by side at 6
-cores each, so a clean build would not finish within five hours.
+``make signoff`` from a clean checkout was run in a fresh clone with an empty build folder
+(``runs/clean_signoff.rst``). It found two faults of its own, now fixed: on an empty build folder it
+handed the placed slice's views and 8 threads to every step, so the top's floorplan read the placed
+slice, and the flow's placement and routing results depend on the thread count, so the Makefile
+now pins each such stage to the count that the release was built with. After those fixes, the slice
+to GDS and the top through its ECO stage were rebuilt, and each database equals the release's byte for
+byte (the SPEF and GDS apart from their dates). The run was stopped there, unfinished. Its
+slice sign-off runs, also unfinished, failed the ``rtl`` check (118 of 4,801 registers differ),
+which every earlier slice run read on the same databases had passed; the cause was not found.
+
+A whole run takes about 10 hours on this machine: the slice to GDS in 71 minutes at 8 threads, the
+top to GDS in about 7 hours 30 minutes (placement and tree 13 to 16 minutes, tree repair 18, routing
+81 at 7 threads, then at 12 threads the ECO 60, the second repair stage 55, the last repair's passes
+57, 61 and 81, the slice-input ECO 6 and the finish 6), and the top's two sign-off runs 76 to 85
+minutes side by side at 6 jobs each. The slice's two sign-off runs go beside the top's flow at one
+job each, and the own checks beside the top's runs. The five hours asked are not met; six full
+detailed routes of the top take about 4 hours 20 minutes of it.

@@ -65,3 +65,5 @@ top_slice_eco,cqi_top,first ECO version (resizer swap in an incremental global r
 top_slice_eco,cqi_top,ECO on the routed top with own swap loop: own extraction of 5_slice_eco (func setup at SS; hold at SS in shift),5.1,0.0,14.7,,0,,,62ae919
 top_slice_eco,cqi_top,flat timing func (setup at SS; hold at FF),5.1,0.0,3.6,,,,,62ae919
 top_slice_eco,cqi_top,release sign-off runs func and shift (setup at SS; worst hold; DRC markers),5.1,0.0,4.3,,0,5835.3,42826,62ae919
+clean_signoff,cqi_slice,make signoff from a clean checkout: slice to GDS at 8 threads (every database equal to the release build's),,,,,0,,,d066967
+clean_signoff,cqi_top,make signoff from a clean checkout: top through its ECO at pinned threads (every database equal to the release build's),,,,,0,,,8999ea4

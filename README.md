@@ -31,11 +31,17 @@ the tree of 62ae919, 30 checks passed in each, 76 minutes side by side at 6 jobs
 equivalence pass. The project's own checks pass on these databases: flat timing of the block in
 every mode at SS and FF, the chain, clock-tree, hold-buffer, Vt-share and outline checks, and the
 shift simulation through all 54 chains. What is still open is listed below: above all, `make
-signoff` has not been run from a clean checkout, and the top's stages alone take about 7.5 hours on
-this machine, over the five hours asked. `signoff/pending` is empty. Each figure names the commit
-and run that produced it. `make test`, the command that CI runs, passed 9 of 9 checks on the tree of
-commit 62ae919 (`.ci/run` in a fresh worktree, with an empty build folder and an empty HOME, 25 min
-33 s, beside other runs); later commits change records and documents only.
+signoff` from a clean checkout has not run to its end. A run in a fresh clone with an empty build
+folder rebuilt the slice to GDS and the top through its ECO stage, each database equal byte for byte
+to the release's (the SPEF and GDS apart from their dates), and it found two faults of `make signoff` itself, fixed in commits d8f7043 and
+8999ea4 (`runs/clean_signoff.rst`). A whole run takes about 10 hours on this machine, over the five
+hours asked. `signoff/pending` is empty. Each figure names the commit and run that produced it.
+`make test`, the command that CI runs, passed 9 of 9 checks on the tree of commit 62ae919 and again
+on that of 8999ea4 (`.ci/run` in a fresh worktree, with an empty build folder and an empty HOME,
+25 min 33 s and 27 min 32 s, beside other runs).
+Later commits change records, documents, the sign-off script and how the Makefile runs its stages
+(thread counts, a guard, a default); no stage's inputs or command changed, so every stage's stamp
+of the release build still holds.
 
 ![Routed cqi_top, 846.7 x 226.5 um: eight slices in two rows about the spine](doc/images/cqi_top_routed.png)
 
@@ -85,10 +91,22 @@ count. The wider slice makes the top about 847 um wide instead of the planned 51
 `signoff/pending` is empty: no sign-off check and no own check fails. Still open, or weaker than
 it looks:
 
-* `make signoff` has not been run from a clean checkout. The top's stages took about 7 hours
-  30 minutes from placement to GDS, summed from each stage's last run on this machine (the last
-  ECO about 6 minutes of it, `doc/release.rst`), and the top's two whole runs 76 to 85 minutes side
-  by side, so a clean build would not finish within the five hours asked.
+* `make signoff` from a clean checkout has not run to its end. The run of `runs/clean_signoff.rst`
+  was stopped in the top's second repair stage, after its ECO stage; a later `make signoff` in the same
+  clone goes on from there. Its path is the slice to GDS (71 minutes), the top to GDS (about 7 hours
+  30 minutes, of which about 4 hours 20 minutes are six full detailed routes in the routing stage
+  and the five repair stages after it) and the top's two sign-off runs (76 to 85 minutes), about
+  10 hours in all, so it does not finish within the five hours asked. The slice's sign-off runs and
+  the own checks run beside these and add nothing to it.
+* In that run the slice's two sign-off runs (one job each, beside the top's flow, stopped
+  unfinished) FAILED the `rtl` check: 118 of 4,801 registers' next states differ from the RTL,
+  where every earlier slice run read on the same databases passed it (82 of 14,894 compare points
+  on random cycles). The check's inputs are equal byte for byte; the cause was not found
+  (`runs/clean_signoff.rst`). Every other check that ended passed.
+* The flow's placement and routing results depend on the thread count (two cells mirrored
+  differently in the top's tree repair at 12 threads than at 6). The Makefile pins the count of
+  each such stage to the one that the release was built with; the pins are not part of a stage's
+  hash, so a changed pin needs the stage's stamp removed.
 * The slice's Liberty views leave the slice's own on-chip-variation derate out of their setup and
   hold arcs and were written at zero input slew (OpenSTA's `write_timing_model`), so the top's
   abstract timing reads every path into a slice optimistic, 27.1 ps on the path read
@@ -136,7 +154,7 @@ it looks:
 | `make check-targets`, `make check-chains`, `make check-clock-tree` | the project's own target checks on the latest databases |
 | `make flat-timing`, `make shift-sim`, `make reset-xcheck` | flat timing of the block, the shift simulation through all 54 chains, and the four-state reset simulation |
 | `make power-libs` | the SRAM Liberty copies without power that the sign-off runs read |
-| `make signoff` | every level to GDS, the sign-off command on each level in both workloads, and every own check |
+| `make signoff` | every level to GDS, the sign-off command on each level in both workloads, and every own check, with a summary of each step; the slice's runs go beside the top's flow and the top's runs beside the own checks (about 10 hours; `SIGNOFF_THREADS`, 12 by default, sets the threads of the stages that the Makefile does not pin) |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
 | `make cases` | writes the test cases again from the reference model and checks them |
 
