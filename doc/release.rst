@@ -123,7 +123,8 @@ now pins each such stage to the count that the release was built with. After tho
 to GDS and the top through its ECO stage were rebuilt, and each database equals the release's byte for
 byte (the SPEF and GDS apart from their dates). The run was stopped there, unfinished. Its
 slice sign-off runs, also unfinished, failed the ``rtl`` check (118 of 4,801 registers differ),
-which every earlier slice run read on the same databases had passed; the cause was not found.
+which every earlier slice run read on the same databases had passed, and which passed again alone
+on the clean build at 5 jobs and at 1 job; the cause was not found.
 
 A whole run takes about 10 hours on this machine: the slice to GDS in 71 minutes at 8 threads, the
 top to GDS in about 7 hours 30 minutes (placement and tree 13 to 16 minutes, tree repair 18, routing

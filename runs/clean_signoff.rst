@@ -155,8 +155,11 @@ items``, 82 of 14,894 compare points on random cycles). The check's inputs (the 
 synthesized netlist, the final database) are equal byte for byte. The runs differ in their job count
 (1 here, 5 in the release runs), in running beside the top's flow, and in the folder. The check's
 list of open points grew from 115 to 307 lines (52 to 118 unmatched registers, 33 to 149 entries
-marked "only in" one design). The cause was not found; the next step is the same check alone (``--only
-rtl``) on this build at 5 jobs and at 1 job.
+marked "only in" one design). The same check alone on the clean build (``signoff run signoff/cqi_slice.toml --only rtl -j 5``)
+passed, exactly as the earlier runs (``PASS rtl 7 of 7 items passed, 174 s``, 82 of 14,894 points on
+random cycles). Alone at one job (``-j 1``) it passed too (158 s). The databases and the job count
+are therefore not the cause; the verdict changed inside the whole run, which ran the check for
+2.6 hours beside the slice's other checks and the top's flow. Whether that repeats was not tried.
 
 Time of a whole run
 -------------------

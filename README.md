@@ -101,8 +101,9 @@ it looks:
 * In that run the slice's two sign-off runs (one job each, beside the top's flow, stopped
   unfinished) FAILED the `rtl` check: 118 of 4,801 registers' next states differ from the RTL,
   where every earlier slice run read on the same databases passed it (82 of 14,894 compare points
-  on random cycles). The check's inputs are equal byte for byte; the cause was not found
-  (`runs/clean_signoff.rst`). Every other check that ended passed.
+  on random cycles). The check alone on the same clean build passed at 5 jobs and at 1 job, so the
+  verdict changed inside the loaded whole run; the cause was not found and the whole run was not
+  repeated (`runs/clean_signoff.rst`). Every other check that ended passed.
 * The flow's placement and routing results depend on the thread count (two cells mirrored
   differently in the top's tree repair at 12 threads than at 6). The Makefile pins the count of
   each such stage to the one that the release was built with; the pins are not part of a stage's
