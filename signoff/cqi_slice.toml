@@ -4,6 +4,11 @@ include = ["signoff/cqi_slice.limits.toml", "signoff/power/cqi_slice_$variant.to
 name = "cqi_slice-$variant"
 design = "designs/cqi_slice.json"
 
+# Allow four times the tools' time-outs
+# In whole runs at one job beside the top's flow, the rtl check reported 118 registers as different
+# from the RTL, while alone it passed on the same files. With these time-outs it passed there too.
+patience = 4
+
 # Workload of power and IR drop, func or shift (-D variant=shift)
 [vars]
 variant = "func"
