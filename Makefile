@@ -378,8 +378,8 @@ test:
 readme-picture: gds-slice gds-top image-congestion-top
 	convert $(SLICE_DIR)/cqi_slice_routed.png -resize 640x -colors 32 doc/images/cqi_slice_routed.png
 	convert $(TOP_DIR)/cqi_top_routed.png -resize 640x -colors 32 doc/images/cqi_top_routed.png
-	convert $(TOP_DIR)/cqi_top_placement.png -resize 960x -colors 32 doc/images/cqi_top_placement_spread.png
-	convert $(TOP_DIR)/cqi_top_congestion.png -resize 960x -colors 64 doc/images/cqi_top_congestion_spread.png
+	convert $(TOP_DIR)/cqi_top_placement.png -resize 960x -colors 32 doc/images/cqi_top_placement.png
+	convert $(TOP_DIR)/cqi_top_congestion.png -resize 960x -colors 64 doc/images/cqi_top_congestion.png
 
 # Write the test cases again from the reference model
 cases:
