@@ -81,8 +81,10 @@ Open items
 ~~~~~~~~~~
 
 * ``make signoff`` from a clean checkout has not run to its end (see Rebuilding); a whole run
-  takes about 10 hours on this machine, over the five hours asked. The slice's sign-off runs in
-  that clean build failed the ``rtl`` check, with the cause not found.
+  takes about 10 hours on this machine, over the five hours asked. The slice's whole sign-off runs
+  in that clean build failed the ``rtl`` check alone; with longer time-outs in the slice's
+  configuration (commit 8b72c3e) a whole shift run passed it, and whole runs of the committed
+  configuration have not been made.
 * The slice's Liberty views carry no on-chip-variation derate and no input-slew dependence in their
   check arcs (OpenSTA's ``write_timing_model``), so the top's abstract timing of slice inputs is
   optimistic (27.1 ps on the path read, ``runs/top_polish.rst``). The flow's 32 ps margin and flat
@@ -119,17 +121,21 @@ hand-off views under ``build/handoff/``, and ``make handoff-excerpts`` the short
 (``runs/clean_signoff.rst``). It found two faults of its own, now fixed: on an empty build folder it
 handed the placed slice's views and 8 threads to every step, so the top's floorplan read the placed
 slice, and the flow's placement and routing results depend on the thread count, so the Makefile
-now pins each such stage to the count that the release was built with. After those fixes, the slice
-to GDS and the top through its ECO stage were rebuilt, and each database equals the release's byte for
-byte (the SPEF and GDS apart from their dates). The run was stopped there, unfinished. Its
-slice sign-off runs, also unfinished, failed the ``rtl`` check (118 of 4,801 registers differ),
-which every earlier slice run read on the same databases had passed, and which passed again alone
-on the clean build at 5 jobs and at 1 job; the cause was not found.
+now pins each such stage to the count that the release was built with. After those fixes, both
+levels were rebuilt to GDS, and each database equals the release's byte for byte (the SPEF and GDS
+apart from their dates). The slice's two whole sign-off runs, at one job each beside the top's
+flow, failed the ``rtl`` check alone (118 of 4,801 registers differ), which every earlier slice run
+read on the same databases had passed, and which passed alone on the clean build in under three
+minutes. A whole shift run at one job beside the top's flow with four times the tools' time-outs
+passed it, so the slice's configuration now sets ``patience = 4`` (commit 8b72c3e), as the top's
+does. The run was stopped before the top's sign-off runs and the own checks, because the top's
+``levels`` check needs passing slice runs.
 
-A whole run takes about 10 hours on this machine: the slice to GDS in 71 minutes at 8 threads, the
-top to GDS in about 7 hours 30 minutes (placement and tree 13 to 16 minutes, tree repair 18, routing
-81 at 7 threads, then at 12 threads the ECO 60, the second repair stage 55, the last repair's passes
-57, 61 and 81, the slice-input ECO 6 and the finish 6), and the top's two sign-off runs 76 to 85
-minutes side by side at 6 jobs each. The slice's two sign-off runs go beside the top's flow at one
-job each, and the own checks beside the top's runs. The five hours asked are not met; six full
-detailed routes of the top take about 4 hours 20 minutes of it.
+A whole run takes about 10 hours on this machine. In the clean build the slice to GDS took 71
+minutes at 8 threads and the top to GDS 8 hours 13 minutes (placement and tree 13 minutes, tree
+repair 18, routing 81 at 7 threads, then at 12 threads the ECO 61, the four repair stages 52, 68,
+75 and 106, the slice-input ECO 9 and the finish 8, the repair stages beside the slice's sign-off
+runs). The top's two sign-off runs take 76 to 85 minutes side by side at 6 jobs each. The slice's
+two sign-off runs go beside the top's flow at one job each, and the own checks beside the top's
+runs. The five hours asked are not met; six full detailed routes of the top take about 4 hours
+20 minutes of it.

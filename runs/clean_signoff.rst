@@ -2,12 +2,14 @@ make signoff from a clean checkout
 ==================================
 
 ``make signoff`` was run in a fresh clone of the repository with ``build/`` a link to an empty
-folder, on this machine (15 cores, 47 GB). It was started three times. The first two starts each
+folder, on this machine (15 cores, 47 GB). It was started four times. The first two starts each
 found a fault in ``make signoff`` itself, which was fixed before the next start; every later start
 kept the stages whose inputs had not changed, as ``flow/scripts/stage.sh`` does, and the stages
-built so far are therefore those of one clean build. The run was stopped unfinished, in the
-top's second repair stage after its ECO stage (``5_eco``). A later ``make signoff`` in the same
-clone goes on from there.
+built are therefore those of one clean build. The fourth start took the top to GDS, and every
+database equals the release build's. The slice's sign-off runs in that build failed the ``rtl``
+check, which a longer time-out cured (commit 8b72c3e). The run was stopped after the top's GDS,
+before the top's sign-off runs and the own checks, because the top's ``levels`` check needs the
+slice's runs to pass.
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +26,10 @@ clone goes on from there.
    * - 3
      - 8999ea4
      - stopped in the top's second repair stage (``5_mend``), after the ECO
+   * - 4
+     - 09d92f3
+     - top to GDS; both slice sign-off runs FAIL on ``rtl`` alone; stopped before the top's
+       sign-off runs
 
 Fault 1: the top took the placed slice's views
 ----------------------------------------------
@@ -135,53 +141,130 @@ record with those dates left out, and the SPEF by ``diff``, which shows the ``*D
      - 12
      - 61 min 4 s
      - database equal; extracted SPEF equal apart from its date
+   * - top second repair stage (``5_mend``)
+     - 12
+     - 52 min 23 s
+     - database equal; SPEF equal apart from dates
+   * - top third repair stage (``5_touch``)
+     - 12
+     - 67 min 42 s
+     - database and list of changed nets equal; SPEF equal apart from dates
+   * - top fourth repair stage (``5_retouch``)
+     - 12
+     - 74 min 51 s
+     - database and list of changed nets equal; SPEF equal apart from dates
+   * - top last repair stage, placement (``5_polish_placed``)
+     - 12
+     - 45 min 27 s
+     - database equal
+   * - top last repair stage, routing (``5_polish``)
+     - 12
+     - 60 min 50 s
+     - database equal; SPEF equal apart from its date
+   * - top slice-input ECO (``5_slice_eco``)
+     - 12
+     - 8 min 32 s
+     - database equal; SPEF equal apart from its date
+   * - top finish and GDS
+     - 12
+     - 7 min 32 s
+     - database, DEF and netlist equal; SPEF equal apart from its date; GDS's 23,596,412 records
+       equal apart from dates
 
-The slice to GDS took 71 min 8 s from the empty folder, and its views 1 min 48 s. The slice's two
-sign-off runs started beside the top's flow at one job each and were stopped with it, unfinished,
-after 3 hours. Every check that had ended passed (18 in func, 22 in shift) except ``rtl``, which
-FAILED in both:
+The stage stamps from ``5_polish_placed`` on differ from the release build's, although every
+database is equal: the stamps hash the stages' SPEF inputs, whose ``*DATE`` line holds the time of
+writing. A stage whose SPEF input is written again therefore runs again, and gives the same result.
+
+The slice to GDS took 71 min 8 s from the empty folder, and its views 1 min 48 s. The top's stages
+from the second repair stage on ran beside the slice's two sign-off runs.
+
+The rtl check in whole slice runs
+---------------------------------
+
+The slice's two sign-off runs go beside the top's flow at one job each. In the third start they
+were stopped unfinished, and in the fourth they ran to their end (func 4 h 13 min, shift 3 h 53 min).
+All four failed the ``rtl`` check alone, with the same figures:
 
 .. code-block:: text
 
-   FAIL  rtl          5 of 6 items passed, 9543 s
+   SIGNOFF FAIL cqi_slice-func (not signed off): 27 passed; failed: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   FAIL  rtl          5 of 6 items passed, 8027 s
            fail registers: 118 of 4801 registers' next states differ from the RTL: u_gram.sum_imag[33],
            u_gram.sum_imag[34], u_gram_inverse.u_reciprocal.estimate_high_3[0], ... and 113 more
            note: 85 registers of the RTL have no partner: u_sinr.low_low_1[7], ... and 80 more
            note: 64 registers of the final netlist have no partner: u_gram_inverse.out_exponent_b[4], ...
 
-The four earlier whole slice runs on the same databases whose logs were read passed that check: the
-two release runs on the tree of 62ae919 and the two runs that the hand-off took (``PASS rtl 7 of 7
-items``, 82 of 14,894 compare points on random cycles). The check's inputs (the design's RTL, the
-synthesized netlist, the final database) are equal byte for byte. The runs differ in their job count
-(1 here, 5 in the release runs), in running beside the top's flow, and in the folder. The check's
-list of open points grew from 115 to 307 lines (52 to 118 unmatched registers, 33 to 149 entries
-marked "only in" one design). The same check alone on the clean build (``signoff run signoff/cqi_slice.toml --only rtl -j 5``)
-passed, exactly as the earlier runs (``PASS rtl 7 of 7 items passed, 174 s``, 82 of 14,894 points on
-random cycles). Alone at one job (``-j 1``) it passed too (158 s). The databases and the job count
-are therefore not the cause; the verdict changed inside the whole run, which ran the check for
-2.6 hours beside the slice's other checks and the top's flow. Whether that repeats was not tried.
+Every other figure of the two runs equals the release runs' (setup +5.7 ps, hold +6.8 ps, power
+20.61 mW in func and 8.47 mW in shift, IR drop 0.209% and 0.046%). The four earlier whole slice runs
+on the same databases whose logs were read passed the check: the two release runs at 5 jobs and the
+two runs that the hand-off took (``PASS rtl 7 of 7 items``, 4,860 registers, 82 of 14,894 compare
+points on random cycles). The check's inputs are equal byte for byte. In the failing runs it compares
+4,801 registers, its list of open points grows from 115 to 307 lines, and 56 bits of the four
+reciprocal seed registers that ``[[retimed]]`` names appear as only in the final netlist, so the
+check matched the registers in another way.
+
+The same check passed every time that it ran on its own on the clean build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - load beside it
+     - rtl
+   * - ``--only rtl -j 5``, func
+     - none
+     - PASS, 7 of 7 items, 174 s
+   * - ``--only rtl -j 1``, func
+     - none
+     - PASS, 158 s
+   * - ``--only rtl -j 1``, shift, with the environment that ``make signoff`` gives the runs
+     - the top's flow (12 threads) and both slice runs
+     - PASS, 147 s
+   * - ``--only equiv,rtl -j 1``, shift
+     - the same
+     - PASS, 152 s (equiv 33 s)
+   * - whole shift run at one job, with ``patience = 4``
+     - the top's flow (12 threads)
+     - PASS, 7 of 7 items, 6,372 s, 82 of 14,894 points on random cycles
+
+Inside a whole run at one job the check took 85 to 134 minutes, against under three minutes alone. With four times the tools' time-outs
+(``patience = 4``, as the top's configuration has) the whole run at one job passed it, so a
+time-out inside the check is the likely cause, although the check reports register differences and
+no time-out. The slice's configuration now sets ``patience = 4`` (commit 8b72c3e). That whole run
+with the longer time-outs was made from a copy of the configuration with the same keys, in a folder
+of its own, and every one of its checks that had ended when it was stopped passed (23, ``rtl``
+among them); ``drc``, ``gatesim``, ``mutants``, ``goals`` and ``record`` had not ended.
+Whole slice runs of the committed configuration were not made in this build.
 
 Time of a whole run
 -------------------
 
-The stages not reached take, from the release build's last runs at the same thread counts: the
-second repair stage 55 minutes, the last repair's passes 57, 61 and 81 minutes, the slice-input ECO
-6 and the finish and GDS 6. With the top's two sign-off runs (76 to 85 minutes side by side at 6
-jobs each, beside the own checks), a whole run takes about 10 hours on this machine: 71 minutes for
-the slice, about 7 hours 30 minutes for the top, about 85 minutes for the top's sign-off. The five
-hours asked are not met. Six full detailed routes of the top (the routing stage and the five
-repair stages after it) take about 4 hours 20 minutes of that.
+Measured in this build, the slice to GDS took 71 min 8 s at 8 threads and the top to GDS 8 h 13 min
+(the resumed part from the second repair stage, 5 h 17 min, ran beside the slice's two sign-off
+runs, and its repair stages took 5 to 14 minutes longer than in the release build). The top's two
+sign-off runs were not run here; on the release build they took 76 to 85 minutes side by side at 6
+jobs each, beside the own checks. A whole run therefore takes about 10 hours on this machine, and
+the five hours asked are not met. Six full detailed routes of the top (the routing stage and the
+five repair stages after it) take about 4 hours 20 minutes of that.
 
 Not run or not checked
 ----------------------
 
-* The top's stages after the ECO, the top's two sign-off runs and the own checks were not run in
-  the clone, so the clean build's sign-off verdict is not known.
-* The slice's two sign-off runs in the clone were not finished (DRC, gate-level simulation and
-  mutants among those not ended), and both fail ``rtl`` as above, with the cause
-  not found. The lock check had nothing to compare in the clone's location and reported N/A.
-* ``make handoff`` and the README's other commands were not tried in the clone. ``make test`` passed
-  9 of 9 checks on the tree of 8999ea4 (``.ci/run`` in a fresh worktree, with an empty build folder
-  and an empty HOME, 27 min 32 s, beside this run).
+* The top's two sign-off runs and the own checks were not run in the clone, so the clean build's
+  sign-off verdict of the top is not known. A ``make signoff`` in the clone at commit 8b72c3e keeps
+  every built stage and runs the sign-off runs and own checks; with the slice's runs at more jobs
+  (``SLICE_JOBS=7``), since no top stage is left to share the machine with, that takes about two
+  hours.
+* Whole slice runs of the committed configuration (``patience = 4``) were not made; only the shift
+  run from a copy with the same keys was.
+* The lock check had nothing to compare in the clone's location and reported N/A.
+* ``make cases`` (4 cases, 0 failures, the files unchanged), ``make check-floorplan`` (every item
+  met), ``make image-congestion-top`` (43 s) and ``make readme-picture`` (57 s) were run in the
+  clone as the README gives them. The last redrew both routed pictures equal in pixels to the
+  committed ones, but it also wrote the release's placement over the two pictures that
+  ``runs/top_trunk_spread.rst`` shows of its own placement; it now writes
+  ``doc/images/cqi_top_placement.png`` and ``doc/images/cqi_top_congestion.png`` instead, and the
+  run's pictures are kept as committed. ``make handoff`` was not run, since it needs the sign-off runs. ``make test`` passed 9 of 9 checks on the tree of 8999ea4 (``.ci/run`` in a
+  fresh worktree, with an empty build folder and an empty HOME, 27 min 32 s).
 * Whether the flow's other thread-dependent steps (the routing stages at 12 threads) would give
   other results at other counts was not tried; the pins keep them at the release's counts.

@@ -67,3 +67,6 @@ top_slice_eco,cqi_top,flat timing func (setup at SS; hold at FF),5.1,0.0,3.6,,,,
 top_slice_eco,cqi_top,release sign-off runs func and shift (setup at SS; worst hold; DRC markers),5.1,0.0,4.3,,0,5835.3,42826,62ae919
 clean_signoff,cqi_slice,make signoff from a clean checkout: slice to GDS at 8 threads (every database equal to the release build's),,,,,0,,,d066967
 clean_signoff,cqi_top,make signoff from a clean checkout: top through its ECO at pinned threads (every database equal to the release build's),,,,,0,,,8999ea4
+clean_signoff,cqi_top,make signoff from a clean checkout: top to GDS at pinned threads (every database equal to the release build's; GDS equal apart from dates),,,,,0,,,09d92f3
+clean_signoff,cqi_slice,whole slice sign-off runs func and shift at one job beside the top's flow: FAIL on rtl alone (118 of 4801 registers),5.7,,6.8,,0,,,09d92f3
+clean_signoff,cqi_slice,whole slice sign-off run shift at one job beside the top's flow with patience = 4: rtl PASS (7 of 7),,,,,,,,09d92f3 + patience = 4

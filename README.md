@@ -32,22 +32,28 @@ equivalence pass. The project's own checks pass on these databases: flat timing 
 every mode at SS and FF, the chain, clock-tree, hold-buffer, Vt-share and outline checks, and the
 shift simulation through all 54 chains. What is still open is listed below: above all, `make
 signoff` from a clean checkout has not run to its end. A run in a fresh clone with an empty build
-folder rebuilt the slice to GDS and the top through its ECO stage, each database equal byte for byte
-to the release's (the SPEF and GDS apart from their dates), and it found two faults of `make signoff` itself, fixed in commits d8f7043 and
-8999ea4 (`runs/clean_signoff.rst`). A whole run takes about 10 hours on this machine, over the five
+folder rebuilt both levels to GDS, each database equal byte for byte to the release's (the SPEF and
+GDS apart from their dates). It found two faults of `make signoff` itself, fixed in commits d8f7043
+and 8999ea4, and the slice's `rtl` check failed inside its loaded whole runs until the slice's
+configuration allowed longer time-outs (commit 8b72c3e); the top's sign-off runs and the own checks
+were not run in it (`runs/clean_signoff.rst`). A whole run takes about 10 hours on this machine, over the five
 hours asked. `signoff/pending` is empty. Each figure names the commit and run that produced it.
 `make test`, the command that CI runs, passed 9 of 9 checks on the tree of commit 62ae919 and again
 on that of 8999ea4 (`.ci/run` in a fresh worktree, with an empty build folder and an empty HOME,
 25 min 33 s and 27 min 32 s, beside other runs).
-Later commits change records, documents, the sign-off script and how the Makefile runs its stages
-(thread counts, a guard, a default); no stage's inputs or command changed, so every stage's stamp
-of the release build still holds.
+Later commits change records, documents, the sign-off script, how the Makefile runs its stages
+(thread counts, a guard, a default) and the slice's sign-off time-outs (`patience = 4`); no stage's
+inputs or command changed, so every stage's stamp of the release build still holds.
 
 ![Routed cqi_top, 846.7 x 226.5 um: eight slices in two rows about the spine](doc/images/cqi_top_routed.png)
 
 The top's picture is the routed top of the flow of aea9aed, drawn by its finishing stage and
 reduced with `convert`; the ECO of 62ae919 changed no wire and no cell's place. The placement and congestion of the spine before and after the
-spreading are in `doc/images/cqi_top_placement_*.png` and `doc/images/cqi_top_congestion_*.png`.
+spreading are in `doc/images/cqi_top_placement_*.png` and `doc/images/cqi_top_congestion_*.png`, as
+that run placed them (`runs/top_trunk_spread.rst`). `doc/images/cqi_top_placement.png` and
+`doc/images/cqi_top_congestion.png` show the release's placement and its global-routing congestion,
+drawn by `make readme-picture` in the clean build of `runs/clean_signoff.rst`, whose placement
+equals the release's.
 
 **RTL freeze.** The RTL is frozen. Its last change, commit 9a1ab1a, touched only when the checks
 in the RTL arm (after 8 edges of reset, for a failing gate-level run), and left the synthesized
@@ -92,18 +98,20 @@ count. The wider slice makes the top about 847 um wide instead of the planned 51
 it looks:
 
 * `make signoff` from a clean checkout has not run to its end. The run of `runs/clean_signoff.rst`
-  was stopped in the top's second repair stage, after its ECO stage; a later `make signoff` in the same
-  clone goes on from there. Its path is the slice to GDS (71 minutes), the top to GDS (about 7 hours
-  30 minutes, of which about 4 hours 20 minutes are six full detailed routes in the routing stage
-  and the five repair stages after it) and the top's two sign-off runs (76 to 85 minutes), about
-  10 hours in all, so it does not finish within the five hours asked. The slice's sign-off runs and
-  the own checks run beside these and add nothing to it.
-* In that run the slice's two sign-off runs (one job each, beside the top's flow, stopped
-  unfinished) FAILED the `rtl` check: 118 of 4,801 registers' next states differ from the RTL,
-  where every earlier slice run read on the same databases passed it (82 of 14,894 compare points
-  on random cycles). The check alone on the same clean build passed at 5 jobs and at 1 job, so the
-  verdict changed inside the loaded whole run; the cause was not found and the whole run was not
-  repeated (`runs/clean_signoff.rst`). Every other check that ended passed.
+  rebuilt both levels to GDS, equal to the release's, and was stopped before the top's two sign-off
+  runs and the own checks; a later `make signoff` in the same clone keeps the built stages and goes
+  on from there. Its path is the slice to GDS (71 minutes), the top to GDS (8 hours 13 minutes
+  measured, its repair stages beside the slice's sign-off runs, of which about 4 hours 20 minutes are six full detailed routes in the routing
+  stage and the five repair stages after it) and the top's two sign-off runs (76 to 85 minutes),
+  about 10 hours in all, so it does not finish within the five hours asked. The slice's sign-off
+  runs and the own checks run beside these and add nothing to it.
+* In that run the slice's two whole sign-off runs (one job each, beside the top's flow) FAILED the
+  `rtl` check alone (118 of 4,801 registers' next states differ from the RTL), as in the stopped
+  runs before them, while the check alone on the same files passed in under three minutes. A whole
+  shift run at one job beside the top's flow with four times the tools' time-outs passed it, so the
+  slice's configuration now sets `patience = 4` (commit 8b72c3e). The check then reported register
+  differences, not a time-out, so a time-out is the likely cause but not a shown one. Whole slice
+  runs of the committed configuration have not been made.
 * The flow's placement and routing results depend on the thread count (two cells mirrored
   differently in the top's tree repair at 12 threads than at 6). The Makefile pins the count of
   each such stage to the one that the release was built with; the pins are not part of a stage's
@@ -155,7 +163,7 @@ it looks:
 | `make check-targets`, `make check-chains`, `make check-clock-tree` | the project's own target checks on the latest databases |
 | `make flat-timing`, `make shift-sim`, `make reset-xcheck` | flat timing of the block, the shift simulation through all 54 chains, and the four-state reset simulation |
 | `make power-libs` | the SRAM Liberty copies without power that the sign-off runs read |
-| `make signoff` | every level to GDS, the sign-off command on each level in both workloads, and every own check, with a summary of each step; the slice's runs go beside the top's flow and the top's runs beside the own checks (about 10 hours; `SIGNOFF_THREADS`, 12 by default, sets the threads of the stages that the Makefile does not pin) |
+| `make signoff` | every level to GDS, the sign-off command on each level in both workloads, and every own check, with a summary of each step; the slice's runs go beside the top's flow and the top's runs beside the own checks (about 10 hours; `SIGNOFF_THREADS`, 12 by default, sets the threads of the stages that the Makefile does not pin, and `SLICE_JOBS` and `TOP_JOBS`, 1 and 6, the jobs of each sign-off run) |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
 | `make cases` | writes the test cases again from the reference model and checks them |
 
