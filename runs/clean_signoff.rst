@@ -232,8 +232,8 @@ Inside a whole run at one job the check took 85 to 134 minutes, against under th
 time-out inside the check is the likely cause, although the check reports register differences and
 no time-out. The slice's configuration now sets ``patience = 4`` (commit 8b72c3e). That whole run
 with the longer time-outs was made from a copy of the configuration with the same keys, in a folder
-of its own, and every one of its checks that had ended when it was stopped passed (23, ``rtl``
-among them); ``drc``, ``gatesim``, ``mutants``, ``goals`` and ``record`` had not ended.
+of its own, and every one of its checks that had ended when it was stopped passed (25, ``rtl``, ``drc`` and
+``gatesim`` among them); ``mutants``, ``goals`` and ``record`` had not ended.
 Whole slice runs of the committed configuration were not made in this build.
 
 Time of a whole run
@@ -265,6 +265,7 @@ Not run or not checked
   ``runs/top_trunk_spread.rst`` shows of its own placement; it now writes
   ``doc/images/cqi_top_placement.png`` and ``doc/images/cqi_top_congestion.png`` instead, and the
   run's pictures are kept as committed. ``make handoff`` was not run, since it needs the sign-off runs. ``make test`` passed 9 of 9 checks on the tree of 8999ea4 (``.ci/run`` in a
-  fresh worktree, with an empty build folder and an empty HOME, 27 min 32 s).
+  fresh worktree, with an empty build folder and an empty HOME, 27 min 32 s), and again on the tree
+  of ac770d2 (28 min 44 s).
 * Whether the flow's other thread-dependent steps (the routing stages at 12 threads) would give
   other results at other counts was not tried; the pins keep them at the release's counts.

@@ -39,8 +39,8 @@ configuration allowed longer time-outs (commit 8b72c3e); the top's sign-off runs
 were not run in it (`runs/clean_signoff.rst`). A whole run takes about 10 hours on this machine, over the five
 hours asked. `signoff/pending` is empty. Each figure names the commit and run that produced it.
 `make test`, the command that CI runs, passed 9 of 9 checks on the tree of commit 62ae919 and again
-on that of 8999ea4 (`.ci/run` in a fresh worktree, with an empty build folder and an empty HOME,
-25 min 33 s and 27 min 32 s, beside other runs).
+on those of 8999ea4 and ac770d2 (`.ci/run` in a fresh worktree, with an empty build folder and an
+empty HOME, 25 min 33 s, 27 min 32 s and 28 min 44 s, beside other runs).
 Later commits change records, documents, the sign-off script, how the Makefile runs its stages
 (thread counts, a guard, a default) and the slice's sign-off time-outs (`patience = 4`); no stage's
 inputs or command changed, so every stage's stamp of the release build still holds.
