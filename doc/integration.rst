@@ -157,6 +157,7 @@ mode. The slice's Liberty views, which the top's view and the hand-off views bui
 slice's on-chip-variation derate and input slew out of their setup and hold arcs; inside the block
 the top's flow adds a 32 ps setup margin at the slices' clock pins and flat timing covers the rest,
 but a chip that times through the top's Liberty view reads the block's own timing as signed off
-and nothing more. ``make signoff`` from a clean checkout has not run to its end; the part that ran
-rebuilt the release's databases byte for byte (``runs/clean_signoff.rst``). The README lists each
+and nothing more. ``make signoff`` from a clean checkout rebuilt the release's databases byte for
+byte and passed every step, sign-off and own checks (``runs/clean_signoff.rst``); it takes about 11
+hours on this machine. The README lists each
 open item with its figure.

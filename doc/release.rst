@@ -9,8 +9,9 @@ Release 1.0 is commit 62ae919: the top of the flow of that commit and the slice 
 SIGNOFF PASS with the release bars in the func and the shift workload, every own check passes on
 the databases of that commit, and ``signoff/pending`` is empty. Later commits change records and
 documents, the sign-off script and how the Makefile runs its stages, with no stage's inputs
-changed. What is still open is listed below; the main item is that ``make signoff`` from a clean
-checkout has not run to its end and takes longer than the five hours asked.
+changed. ``make signoff`` from a clean checkout rebuilt the same databases and ended with every
+step passed (see Rebuilding). What is still open is listed below; the main item is that a whole
+``make signoff`` takes about 11 hours on this machine, longer than the five hours asked.
 
 Signed off
 ~~~~~~~~~~
@@ -80,11 +81,11 @@ paths, passes (+6.7 ps on that path). Every other sign-off figure is as it was.
 Open items
 ~~~~~~~~~~
 
-* ``make signoff`` from a clean checkout has not run to its end (see Rebuilding); a whole run
-  takes about 10 hours on this machine, over the five hours asked. The slice's whole sign-off runs
-  in that clean build failed the ``rtl`` check alone; with longer time-outs in the slice's
-  configuration (commit 8b72c3e) a whole shift run passed it, and whole runs of the committed
-  configuration have not been made.
+* A whole ``make signoff`` takes about 11 hours on this machine, over the five hours asked (see
+  Rebuilding).
+* The slice's ``rtl`` check failed inside whole runs at one job beside the top's flow; with longer
+  time-outs in the slice's configuration (commit 8b72c3e) it passed in every whole run since. A
+  time-out is the likely cause, not a shown one.
 * The slice's Liberty views carry no on-chip-variation derate and no input-slew dependence in their
   check arcs (OpenSTA's ``write_timing_model``), so the top's abstract timing of slice inputs is
   optimistic (27.1 ps on the path read, ``runs/top_polish.rst``). The flow's 32 ps margin and flat
@@ -128,14 +129,20 @@ flow, failed the ``rtl`` check alone (118 of 4,801 registers differ), which ever
 read on the same databases had passed, and which passed alone on the clean build in under three
 minutes. A whole shift run at one job beside the top's flow with four times the tools' time-outs
 passed it, so the slice's configuration now sets ``patience = 4`` (commit 8b72c3e), as the top's
-does. The run was stopped before the top's sign-off runs and the own checks, because the top's
-``levels`` check needs passing slice runs.
+does. The last start, at commit 33a7f8b, kept every built stage and ran the sign-off runs and the
+own checks (2 h 17 min): ``signoff: every step passed``, SIGNOFF PASS for both levels in both
+workloads (28 checks passed for the slice and 29 for the top; the lock check N/A in the clone),
+every figure equal to the release runs', and every own check passing. ``make handoff`` in the clone
+then wrote every view of both levels (9 min 34 s), equal to the release's hand-off but for dates,
+the sign-off folders named in the reports and the order of lines in the top's SDC files.
 
-A whole run takes about 10 hours on this machine. In the clean build the slice to GDS took 71
+A whole run takes about 11 hours on this machine, the sum of the parts measured in the five
+starts of the clean build (not one start timed from an empty folder). In the clean build the slice to GDS took 71
 minutes at 8 threads and the top to GDS 8 hours 13 minutes (placement and tree 13 minutes, tree
 repair 18, routing 81 at 7 threads, then at 12 threads the ECO 61, the four repair stages 52, 68,
 75 and 106, the slice-input ECO 9 and the finish 8, the repair stages beside the slice's sign-off
-runs). The top's two sign-off runs take 76 to 85 minutes side by side at 6 jobs each. The slice's
+runs). The top's two sign-off runs took 99 minutes side by side at 6 jobs each, beside the own
+checks (76 to 85 minutes in the release build). The slice's
 two sign-off runs go beside the top's flow at one job each, and the own checks beside the top's
 runs. The five hours asked are not met; six full detailed routes of the top take about 4 hours
 20 minutes of it.

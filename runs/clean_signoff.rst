@@ -2,14 +2,16 @@ make signoff from a clean checkout
 ==================================
 
 ``make signoff`` was run in a fresh clone of the repository with ``build/`` a link to an empty
-folder, on this machine (15 cores, 47 GB). It was started four times. The first two starts each
+folder, on this machine (15 cores, 47 GB). It was started five times. The first two starts each
 found a fault in ``make signoff`` itself, which was fixed before the next start; every later start
 kept the stages whose inputs had not changed, as ``flow/scripts/stage.sh`` does, and the stages
 built are therefore those of one clean build. The fourth start took the top to GDS, and every
 database equals the release build's. The slice's sign-off runs in that build failed the ``rtl``
-check, which a longer time-out cured (commit 8b72c3e). The run was stopped after the top's GDS,
-before the top's sign-off runs and the own checks, because the top's ``levels`` check needs the
-slice's runs to pass.
+check, which a longer time-out cured (commit 8b72c3e). The fifth start, at commit 33a7f8b, kept every
+built stage and ran the sign-off runs of both levels and every own check: **every step passed**,
+with SIGNOFF PASS for the slice and the top in the func and the shift workload, and every figure
+of the four runs equal to the release runs' (the time of the RTL simulation aside). ``make handoff``
+then wrote every view in the clone.
 
 .. list-table::
    :header-rows: 1
@@ -30,6 +32,10 @@ slice's runs to pass.
      - 09d92f3
      - top to GDS; both slice sign-off runs FAIL on ``rtl`` alone; stopped before the top's
        sign-off runs
+   * - 5
+     - 33a7f8b
+     - every stage kept; slice and top sign-off runs and every own check: ``signoff: every step
+       passed`` (8,211 s)
 
 Fault 1: the top took the placed slice's views
 ----------------------------------------------
@@ -234,38 +240,99 @@ no time-out. The slice's configuration now sets ``patience = 4`` (commit 8b72c3e
 with the longer time-outs was made from a copy of the configuration with the same keys, in a folder
 of its own, and every one of its checks that had ended when it was stopped passed (25, ``rtl``, ``drc`` and
 ``gatesim`` among them); ``mutants``, ``goals`` and ``record`` had not ended.
-Whole slice runs of the committed configuration were not made in this build.
+Whole slice runs of the committed configuration were made in the fifth start, at 7 jobs each with
+no top stage beside them, and passed the check (below).
+
+The fifth start: sign-off runs and own checks
+--------------------------------------------
+
+At commit 33a7f8b (the slice's configuration with ``patience = 4``), ``SLICE_JOBS=7 make signoff``
+in the clone kept every stage (``inputs unchanged, kept`` for each, 12 s in all) and ran the
+sign-off command on both levels in both workloads and every own check. Its summary (8,211 s, 2 h
+17 min):
+
+.. code-block:: text
+
+   pass  signoff-slice          2250 s      pass  check-targets            36 s
+   pass  signoff-slice-shift    1953 s      pass  check-chains             23 s
+   pass  check-bump-sources        3 s      pass  check-clock-tree        826 s
+   pass  signoff-top            5941 s      pass  flat-timing            2108 s
+   pass  signoff-top-shift      5953 s      pass  reset-xcheck              2 s
+                                            pass  shift-sim              1997 s
+   signoff-slice: SIGNOFF PASS cqi_slice-func: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   signoff-slice-shift: SIGNOFF PASS cqi_slice-shift: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   signoff-top: SIGNOFF PASS cqi_top-func: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   signoff-top-shift: SIGNOFF PASS cqi_top-shift: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   signoff: every step passed
+
+The two slice runs went side by side at 7 jobs each, alone on the machine; the two top runs at 6
+jobs each, beside the own checks, which ran one after the other. Every figure in the four runs'
+reports equals that of the matching release run (the top's ``--release`` runs of 62ae919 and the
+slice's whole runs that they judged), the time of the RTL simulation aside: slice setup +5.7 ps and
+hold +6.8 ps, power 20.61 mW (func) and 8.47 mW (shift), IR drop 0.209% and 0.046%; top setup +5.1
+ps at SS, hold +4.3 ps, power 171.2 mW and 68.1 mW, IR drop 1.85% and 0.76%. The check verdicts are
+the same but for ``lock``, N/A in the clone (see below), where the release runs passed it.
+
+The slice's ``rtl`` check passed in both runs (7 of 7 items, 82 of 14,894 compare points on random
+cycles, as alone). Inside these whole runs it took 1,126 s (func) and 1,507 s (shift), against 147
+to 174 s alone; this was the first whole slice run of the committed configuration, not under the
+top's flow but at 7 jobs each.
+
+``make handoff`` then ran in the clone, on these four runs, and wrote every view of both levels
+(122 files each under ``build/handoff/``, 9 min 34 s, on the tree of 33a7f8b with nothing
+uncommitted; a first try, with the clone's pictures redrawn and so a tree marked as changed, took 9
+min 7 s). Its manifests were compared file by file, by SHA-256, with those of the release build's
+hand-off (``runs/handoff_cqi_slice_manifest.tsv`` and ``runs/handoff_cqi_top_manifest.tsv``, written
+at 02afa75 from the release runs): of 123 rows, 114 of the slice's and 105 of the top's are equal,
+among them every database, netlist, LEF, Liberty file, scan DEF and chain table. The others differ
+as follows, and in nothing else:
+
+* the GDS, by the dates in its records (the GDS of the flow was compared record by record, above);
+* each SPEF, by its ``*DATE`` line;
+* the timing summary, clock-tree report and the two IR reports of each level, by the one line that
+  names the sign-off folder that they were read from (``build/signoff`` here,
+  ``build/signoff_release`` there), and the notes by the commit and those folders;
+* the top's nine SDC files, which hold the same lines in another order (equal once sorted: the
+  sign-off command writes the derates of the memories' cells in a different order); the slice's SDC
+  files are equal.
+
+The excerpts that ``make handoff-excerpts`` wrote from the clone's hand-off equal the committed ones
+but for their header (commit and sign-off folders); the committed ones, from the release runs, were
+kept.
 
 Time of a whole run
 -------------------
 
-Measured in this build, the slice to GDS took 71 min 8 s at 8 threads and the top to GDS 8 h 13 min
-(the resumed part from the second repair stage, 5 h 17 min, ran beside the slice's two sign-off
-runs, and its repair stages took 5 to 14 minutes longer than in the release build). The top's two
-sign-off runs were not run here; on the release build they took 76 to 85 minutes side by side at 6
-jobs each, beside the own checks. A whole run therefore takes about 10 hours on this machine, and
-the five hours asked are not met. Six full detailed routes of the top (the routing stage and the
-five repair stages after it) take about 4 hours 20 minutes of that.
+Measured in this build, the slice to GDS took 71 min 8 s at 8 threads and its views 1 min 48 s,
+the top to GDS 8 h 13 min (the sum of its stages; the part from the second repair stage on, 5 h 17
+min, ran beside the slice's two sign-off runs at one job each, and its repair stages took 5 to 14
+minutes longer than in the release build), and the top's two sign-off runs 99 minutes side by side
+at 6 jobs each, beside the own checks. The slice's sign-off runs and the own checks run beside
+these and lengthen none of them. An uninterrupted ``make signoff`` therefore takes about 11 hours
+on this machine (1 h 13 min + 8 h 13 min + 1 h 39 min), and the five hours asked are not met. Six
+full detailed routes of the top (the routing stage and the five repair stages after it) take
+about 4 hours 20 minutes of that. The build was not made in one start: the five starts ran 13 h 9 min in
+all, some of it in stages that were built again after a fault was fixed.
 
 Not run or not checked
 ----------------------
 
-* The top's two sign-off runs and the own checks were not run in the clone, so the clean build's
-  sign-off verdict of the top is not known. A ``make signoff`` in the clone at commit 8b72c3e keeps
-  every built stage and runs the sign-off runs and own checks; with the slice's runs at more jobs
-  (``SLICE_JOBS=7``), since no top stage is left to share the machine with, that takes about two
-  hours.
-* Whole slice runs of the committed configuration (``patience = 4``) were not made; only the shift
-  run from a copy with the same keys was.
-* The lock check had nothing to compare in the clone's location and reported N/A.
+* ``make signoff`` was not run from an empty folder in one start, so its time in one start is the
+  sum of measured parts given above, not a measurement.
+* The slice's sign-off runs of the committed configuration ran at 7 jobs each with no top stage
+  beside them. Under the top's flow at one job, only the shift run from a copy with the same keys
+  was made (``rtl`` passed, and 24 other checks; stopped before ``mutants``, ``goals`` and
+  ``record`` ended).
+* The lock check had nothing to compare in the clone's location and reported N/A in all four runs;
+  in the release runs it passed.
 * ``make cases`` (4 cases, 0 failures, the files unchanged), ``make check-floorplan`` (every item
-  met), ``make image-congestion-top`` (43 s) and ``make readme-picture`` (57 s) were run in the
-  clone as the README gives them. The last redrew both routed pictures equal in pixels to the
-  committed ones, but it also wrote the release's placement over the two pictures that
-  ``runs/top_trunk_spread.rst`` shows of its own placement; it now writes
+  met), ``make image-congestion-top`` (43 s), ``make readme-picture`` (57 s) and ``make handoff``
+  (9 min 34 s) were run in the clone as the README gives them. ``make readme-picture`` redrew both
+  routed pictures equal in pixels to the committed ones, but it also wrote the release's placement
+  over the two pictures that ``runs/top_trunk_spread.rst`` shows of its own placement; it now writes
   ``doc/images/cqi_top_placement.png`` and ``doc/images/cqi_top_congestion.png`` instead, and the
-  run's pictures are kept as committed. ``make handoff`` was not run, since it needs the sign-off runs. ``make test`` passed 9 of 9 checks on the tree of 8999ea4 (``.ci/run`` in a
-  fresh worktree, with an empty build folder and an empty HOME, 27 min 32 s), and again on the tree
-  of ac770d2 (28 min 44 s).
+  run's pictures are kept as committed. ``make test`` passed 9 of 9 checks on the tree of 8999ea4
+  (``.ci/run`` in a fresh worktree, with an empty build folder and an empty HOME, 27 min 32 s), and
+  again on the tree of ac770d2 (28 min 44 s).
 * Whether the flow's other thread-dependent steps (the routing stages at 12 threads) would give
   other results at other counts was not tried; the pins keep them at the release's counts.

@@ -70,3 +70,5 @@ clean_signoff,cqi_top,make signoff from a clean checkout: top through its ECO at
 clean_signoff,cqi_top,make signoff from a clean checkout: top to GDS at pinned threads (every database equal to the release build's; GDS equal apart from dates),,,,,0,,,09d92f3
 clean_signoff,cqi_slice,whole slice sign-off runs func and shift at one job beside the top's flow: FAIL on rtl alone (118 of 4801 registers),5.7,,6.8,,0,,,09d92f3
 clean_signoff,cqi_slice,whole slice sign-off run shift at one job beside the top's flow with patience = 4: rtl PASS (7 of 7),,,,,,,,09d92f3 + patience = 4
+clean_signoff,cqi_slice,make signoff from a clean checkout: whole slice sign-off runs func and shift at 7 jobs each: SIGNOFF PASS (28 checks; lock N/A in the clone),5.7,,6.8,,0,7700.6,61959,33a7f8b
+clean_signoff,cqi_top,make signoff from a clean checkout: top sign-off runs func and shift at 6 jobs each and every own check: SIGNOFF PASS (29 checks; lock N/A in the clone); every step passed,5.1,0.0,4.3,,0,5835.3,42826,33a7f8b

@@ -30,14 +30,17 @@ the tree of 62ae919, 30 checks passed in each, 76 minutes side by side at 6 jobs
 1,955 windows), LVS, routing, electrical, clocks, crossings, power, IR, gate-level simulation and
 equivalence pass. The project's own checks pass on these databases: flat timing of the block in
 every mode at SS and FF, the chain, clock-tree, hold-buffer, Vt-share and outline checks, and the
-shift simulation through all 54 chains. What is still open is listed below: above all, `make
-signoff` from a clean checkout has not run to its end. A run in a fresh clone with an empty build
-folder rebuilt both levels to GDS, each database equal byte for byte to the release's (the SPEF and
-GDS apart from their dates). It found two faults of `make signoff` itself, fixed in commits d8f7043
-and 8999ea4, and the slice's `rtl` check failed inside its loaded whole runs until the slice's
-configuration allowed longer time-outs (commit 8b72c3e); the top's sign-off runs and the own checks
-were not run in it (`runs/clean_signoff.rst`). A whole run takes about 10 hours on this machine, over the five
-hours asked. `signoff/pending` is empty. Each figure names the commit and run that produced it.
+shift simulation through all 54 chains. `make signoff` from a clean checkout, in a fresh clone with an empty build folder, rebuilt both
+levels to GDS, each database equal byte for byte to the release's (the SPEF and GDS apart from
+their dates), and ended with `signoff: every step passed`: SIGNOFF PASS for the slice and the top in
+both workloads, every figure equal to the release runs', and every own check passing
+(`runs/clean_signoff.rst`; its last start at commit 33a7f8b, the lock check N/A in the clone).
+`make handoff` in that clone wrote every view, equal to the release's hand-off but for dates,
+folder names and the order of lines in the top's SDC files. The run found two faults of `make
+signoff` itself, fixed in commits d8f7043 and 8999ea4, and the slice's `rtl` check failed inside
+its loaded whole runs until the slice's configuration allowed longer time-outs (commit 8b72c3e).
+It was made in five starts, each keeping the stages already built; one whole run takes about 11
+hours on this machine, over the five hours asked, which stays open below. `signoff/pending` is empty. Each figure names the commit and run that produced it.
 `make test`, the command that CI runs, passed 9 of 9 checks on the tree of commit 62ae919 and again
 on those of 8999ea4 and ac770d2 (`.ci/run` in a fresh worktree, with an empty build folder and an
 empty HOME, 25 min 33 s, 27 min 32 s and 28 min 44 s, beside other runs).
@@ -97,21 +100,20 @@ count. The wider slice makes the top about 847 um wide instead of the planned 51
 `signoff/pending` is empty: no sign-off check and no own check fails. Still open, or weaker than
 it looks:
 
-* `make signoff` from a clean checkout has not run to its end. The run of `runs/clean_signoff.rst`
-  rebuilt both levels to GDS, equal to the release's, and was stopped before the top's two sign-off
-  runs and the own checks; a later `make signoff` in the same clone keeps the built stages and goes
-  on from there. Its path is the slice to GDS (71 minutes), the top to GDS (8 hours 13 minutes
-  measured, its repair stages beside the slice's sign-off runs, of which about 4 hours 20 minutes are six full detailed routes in the routing
-  stage and the five repair stages after it) and the top's two sign-off runs (76 to 85 minutes),
-  about 10 hours in all, so it does not finish within the five hours asked. The slice's sign-off
-  runs and the own checks run beside these and add nothing to it.
-* In that run the slice's two whole sign-off runs (one job each, beside the top's flow) FAILED the
-  `rtl` check alone (118 of 4,801 registers' next states differ from the RTL), as in the stopped
-  runs before them, while the check alone on the same files passed in under three minutes. A whole
-  shift run at one job beside the top's flow with four times the tools' time-outs passed it, so the
-  slice's configuration now sets `patience = 4` (commit 8b72c3e). The check then reported register
-  differences, not a time-out, so a time-out is the likely cause but not a shown one. Whole slice
-  runs of the committed configuration have not been made.
+* `make signoff` takes about 11 hours on this machine, not the five hours asked. Its path is the
+  slice to GDS with its views (73 minutes), the top to GDS (8 hours 13 minutes, the sum of its
+  stages as measured in the clean build, about 4 hours 20 minutes of it six full detailed routes in
+  the routing stage and the five repair stages after it) and the top's two sign-off runs (99
+  minutes at 6 jobs each, beside the own checks). The slice's sign-off runs and the own checks run
+  beside these. The clean build was made in five starts (`runs/clean_signoff.rst`), so the time of
+  one start from an empty folder is that sum, not a measurement.
+* In the clean build the slice's two whole sign-off runs at one job each, beside the top's flow,
+  FAILED the `rtl` check alone (118 of 4,801 registers' next states differ from the RTL), while the
+  check alone on the same files passed in under three minutes. The slice's configuration now sets
+  `patience = 4` (commit 8b72c3e); with it a whole shift run at one job beside the top's flow passed
+  the check, and so did both whole runs of the committed configuration at 7 jobs each (1,126 s and
+  1,507 s for the check, against 147 to 174 s alone). The check reported register differences, not
+  a time-out, so a time-out is the likely cause but not a shown one.
 * The flow's placement and routing results depend on the thread count (two cells mirrored
   differently in the top's tree repair at 12 threads than at 6). The Makefile pins the count of
   each such stage to the one that the release was built with; the pins are not part of a stage's
@@ -163,7 +165,7 @@ it looks:
 | `make check-targets`, `make check-chains`, `make check-clock-tree` | the project's own target checks on the latest databases |
 | `make flat-timing`, `make shift-sim`, `make reset-xcheck` | flat timing of the block, the shift simulation through all 54 chains, and the four-state reset simulation |
 | `make power-libs` | the SRAM Liberty copies without power that the sign-off runs read |
-| `make signoff` | every level to GDS, the sign-off command on each level in both workloads, and every own check, with a summary of each step; the slice's runs go beside the top's flow and the top's runs beside the own checks (about 10 hours; `SIGNOFF_THREADS`, 12 by default, sets the threads of the stages that the Makefile does not pin, and `SLICE_JOBS` and `TOP_JOBS`, 1 and 6, the jobs of each sign-off run) |
+| `make signoff` | every level to GDS, the sign-off command on each level in both workloads, and every own check, with a summary of each step; the slice's runs go beside the top's flow and the top's runs beside the own checks (about 11 hours from an empty build folder, 2 h 17 min measured with only the sign-off runs and own checks left and `SLICE_JOBS=7`; `SIGNOFF_THREADS`, 12 by default, sets the threads of the stages that the Makefile does not pin, and `SLICE_JOBS` and `TOP_JOBS`, 1 and 6, the jobs of each sign-off run) |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
 | `make cases` | writes the test cases again from the reference model and checks them |
 
