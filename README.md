@@ -40,7 +40,7 @@ folder names and the order of lines in the top's SDC files. The run found two fa
 signoff` itself, fixed in commits d8f7043 and 8999ea4, and the slice's `rtl` check failed inside
 its loaded whole runs until the slice's configuration allowed longer time-outs (commit 8b72c3e).
 It was made in five starts, each keeping the stages already built; one whole run takes about 11
-hours on this machine, over the five hours asked, which stays open below. `signoff/pending` is empty. Each figure names the commit and run that produced it.
+hours on this machine, over the five hours asked, which stays open below and in `signoff/pending`. Each figure names the commit and run that produced it.
 `make test`, the command that CI runs, passed 9 of 9 checks on the tree of commit 62ae919 and again
 on those of 8999ea4 and ac770d2 (`.ci/run` in a fresh worktree, with an empty build folder and an
 empty HOME, 25 min 33 s, 27 min 32 s and 28 min 44 s, beside other runs).
@@ -97,7 +97,9 @@ count. The wider slice makes the top about 847 um wide instead of the planned 51
 
 ## Open items
 
-`signoff/pending` is empty: no sign-off check and no own check fails. Still open, or weaker than
+No sign-off check and no own check fails. `signoff/pending` holds one row of the project's own, for
+the time of `make signoff` (its key has no colon, so the sign-off command does not judge it). Still
+open, or weaker than
 it looks:
 
 * `make signoff` takes about 11 hours on this machine, not the five hours asked. Its path is the
