@@ -48,12 +48,17 @@ openroad_run = env SDC_FILE=$(call sdc_of,$(1)) NETLIST=$(call netlist_of,$(1)) 
 
 # Pin the threads of the stages that placement and routing results depend on
 # The top's tree repair mirrored two cells more at 12 threads than at 6, so each such stage keeps
-# the count that the release was built with, whatever FLOW_THREADS says.
+# the count that the release was built with, whatever FLOW_THREADS says. STAGE_THREADS puts the
+# count into the stage's hash, so a changed pin runs the stage again.
+define pin_threads
+$(1): private override FLOW_THREADS := $(2)
+$(1): private override export STAGE_THREADS := $(2)
+endef
 SLICE_PINNED := floorplan-slice pdn-slice scan-slice place-slice cts-slice route-slice eco-slice gds-slice
-$(SLICE_PINNED): private override FLOW_THREADS := 8
-place-top cts-top: private override FLOW_THREADS := 6
-route-top: private override FLOW_THREADS := 7
-eco-top mend-top touch-top retouch-top polish-placed-top polish-top slice-eco-top gds-top: private override FLOW_THREADS := 12
+$(eval $(call pin_threads,$(SLICE_PINNED),8))
+$(eval $(call pin_threads,place-top cts-top,6))
+$(eval $(call pin_threads,route-top,7))
+$(eval $(call pin_threads,eco-top mend-top touch-top retouch-top polish-placed-top polish-top slice-eco-top gds-top,12))
 
 .PHONY: flow flow-slice flow-top
 flow: flow-slice flow-top

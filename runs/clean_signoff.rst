@@ -179,7 +179,12 @@ record with those dates left out, and the SPEF by ``diff``, which shows the ``*D
 
 The stage stamps from ``5_polish_placed`` on differ from the release build's, although every
 database is equal: the stamps hash the stages' SPEF inputs, whose ``*DATE`` line holds the time of
-writing. A stage whose SPEF input is written again therefore runs again, and gives the same result.
+writing. A stage whose SPEF input was written again therefore ran again, and gave the same result.
+Since the commit that added ``tests/stage_stamps.sh``, ``flow/scripts/stage.sh`` hashes a SPEF input without that line and adds
+the pinned thread count to the hash (``tests/stage_stamps.sh``, which fails 7 of its 15 checks on the
+earlier script); stamps of the earlier form are accepted once, when their inputs are unchanged, and
+written again. With it, ``STAGE_DRY_RUN=1 make gds-top final-views-slice`` on the release build
+reported every stage kept.
 
 The slice to GDS took 71 min 8 s from the empty folder, and its views 1 min 48 s. The top's stages
 from the second repair stage on ran beside the slice's two sign-off runs.

@@ -36,6 +36,7 @@ check "unit tests of the top" sh tb/unit/run.sh
 check "unit tests of the slice back end" sh tb/unit/slice_backend.sh
 check "four-state reset simulation" bash scripts/reset_xcheck.sh
 check "four-state check rejects a lost reset" bash tests/reset_xcheck_rejects.sh
+check "stage stamps" bash tests/stage_stamps.sh
 check "SRAM Liberty copies for power" make --no-print-directory power-libs
 check "cqi_slice lock, design, bench" run_signoff build/signoff/ci_slice_function signoff/cqi_slice.toml --only lock,design,bench
 check "cqi_top lock, design, bench, mutants, coverage" run_signoff build/signoff/ci_top_function signoff/cqi_top.toml --only lock,design,bench,mutants,coverage

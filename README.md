@@ -41,7 +41,7 @@ signoff` itself, fixed in commits d8f7043 and 8999ea4, and the slice's `rtl` che
 its loaded whole runs until the slice's configuration allowed longer time-outs (commit 8b72c3e).
 It was made in five starts, each keeping the stages already built; one whole run takes about 11
 hours on this machine, over the five hours asked, which stays open below and in `signoff/pending`. Each figure names the commit and run that produced it.
-`make test`, the command that CI runs, passed 9 of 9 checks on the tree of commit 62ae919 and again
+`make test`, the command that CI runs, passed 9 of 9 checks (the stage-stamp cases were added later) on the tree of commit 62ae919 and again
 on those of 8999ea4 and ac770d2 (`.ci/run` in a fresh worktree, with an empty build folder and an
 empty HOME, 25 min 33 s, 27 min 32 s and 28 min 44 s, beside other runs).
 Later commits change records, documents, the sign-off script, how the Makefile runs its stages
@@ -118,8 +118,11 @@ it looks:
   a time-out, so a time-out is the likely cause but not a shown one.
 * The flow's placement and routing results depend on the thread count (two cells mirrored
   differently in the top's tree repair at 12 threads than at 6). The Makefile pins the count of
-  each such stage to the one that the release was built with; the pins are not part of a stage's
-  hash, so a changed pin needs the stage's stamp removed.
+  each such stage to the one that the release was built with, and the pin is part of the stage's
+  hash. A stamp written before the pins and the SPEF dates entered the hash is accepted once, when
+  its inputs are unchanged, and written again in the current form; a build of that time keeps its
+  stages even where its thread counts differed from the pins. `tests/stage_stamps.sh` runs the
+  cases (in `make test`).
 * The slice's Liberty views leave the slice's own on-chip-variation derate out of their setup and
   hold arcs and were written at zero input slew (OpenSTA's `write_timing_model`), so the top's
   abstract timing reads every path into a slice optimistic, 27.1 ps on the path read
@@ -172,7 +175,11 @@ it looks:
 | `make cases` | writes the test cases again from the reference model and checks them |
 
 Everything builds under `build/`, from the committed files and the installed tools. A stage reruns
-only when the content of its inputs changes.
+only when the content of its inputs, its command, the tools' versions or its pinned thread count
+change (`flow/scripts/stage.sh`; a SPEF input counts without its date line). With
+`STAGE_DRY_RUN=1` in the environment, each stage of a make target says whether it would run and
+runs nothing (other recipe lines, such as pictures, still run); stages after one that would run are
+judged on the outputs already there.
 
 The project needs these installed tools: the `signoff` command (the project's sign-off; only SIGNOFF
 PASS is signed off), OpenROAD-flow-scripts with its ASAP7 platform, Yosys with read_slang, OpenROAD,
