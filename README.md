@@ -119,7 +119,7 @@ it looks:
 * The flow's placement and routing results depend on the thread count (two cells mirrored
   differently in the top's tree repair at 12 threads than at 6). The Makefile pins the count of
   each such stage to the one that the release was built with, and the pin is part of the stage's
-  hash. A stamp written before the pins and the SPEF dates entered the hash is accepted once, when
+  hash. A stamp written before the pins entered the hash and the SPEF dates left it is accepted once, when
   its inputs are unchanged, and written again in the current form; a build of that time keeps its
   stages even where its thread counts differed from the pins. `tests/stage_stamps.sh` runs the
   cases (in `make test`).
