@@ -340,6 +340,9 @@ Not run or not checked
   ``doc/images/cqi_top_placement.png`` and ``doc/images/cqi_top_congestion.png`` instead, and the
   run's pictures are kept as committed. ``make test`` passed 9 of 9 checks on the tree of 8999ea4
   (``.ci/run`` in a fresh worktree, with an empty build folder and an empty HOME, 27 min 32 s), and
-  again on the tree of ac770d2 (28 min 44 s).
+  again on the tree of ac770d2 (28 min 44 s); with the stage-stamp cases added, 10 of 10 on the
+  tree of 0255071 (29 min 43 s).
+* The top's ``6_gds`` stage still hashes the slice's GDS with the dates in its records, so it runs
+  again when the slice's GDS is written again.
 * Whether the flow's other thread-dependent steps (the routing stages at 12 threads) would give
   other results at other counts was not tried; the pins keep them at the release's counts.

@@ -41,12 +41,13 @@ signoff` itself, fixed in commits d8f7043 and 8999ea4, and the slice's `rtl` che
 its loaded whole runs until the slice's configuration allowed longer time-outs (commit 8b72c3e).
 It was made in five starts, each keeping the stages already built; one whole run takes about 11
 hours on this machine, over the five hours asked, which stays open below and in `signoff/pending`. Each figure names the commit and run that produced it.
-`make test`, the command that CI runs, passed 9 of 9 checks (the stage-stamp cases were added later) on the tree of commit 62ae919 and again
-on those of 8999ea4 and ac770d2 (`.ci/run` in a fresh worktree, with an empty build folder and an
-empty HOME, 25 min 33 s, 27 min 32 s and 28 min 44 s, beside other runs).
-Later commits change records, documents, the sign-off script, how the Makefile runs its stages
-(thread counts, a guard, a default) and the slice's sign-off time-outs (`patience = 4`); no stage's
-inputs or command changed, so every stage's stamp of the release build still holds.
+`make test`, the command that CI runs, passed 10 of 10 checks on the tree of commit 0255071
+(`.ci/run` in a fresh worktree, with an empty build folder and an empty HOME, 29 min 43 s, beside a
+sign-off run), and 9 of 9 before the stage-stamp cases were added, on the trees of 62ae919, 8999ea4
+and ac770d2. Later commits than 62ae919 change records, documents, the sign-off script, how the
+Makefile runs its stages and hashes them (thread counts, a guard, a default, stamps that leave SPEF
+dates out and count pinned threads) and the slice's sign-off time-outs (`patience = 4`); no stage's
+inputs or command changed, and every stage of the release build is kept (`STAGE_DRY_RUN=1`).
 
 ![Routed cqi_top, 846.7 x 226.5 um: eight slices in two rows about the spine](doc/images/cqi_top_routed.png)
 
