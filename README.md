@@ -101,9 +101,8 @@ count. The wider slice makes the top about 847 um wide instead of the planned 51
 No sign-off check and no own check fails. `signoff/pending` holds one row of the project's own, for
 the time of `make signoff`; its key has no colon, so the sign-off command does not judge it, and the
 func runs of both levels with `--release` on the tree of 011a9b0, which holds that row, gave SIGNOFF
-PASS (29 and 30 checks, every figure equal to the release runs'; the shift runs were not made again). Still
-open, or weaker than
-it looks:
+PASS (29 and 30 checks, every figure equal to the release runs'; the shift runs were not made again).
+Still open, or weaker than it looks:
 
 * `make signoff` takes about 11 hours on this machine, not the five hours asked. Its path is the
   slice to GDS with its views (73 minutes), the top to GDS (8 hours 13 minutes, the sum of its
@@ -111,7 +110,10 @@ it looks:
   the routing stage and the five repair stages after it) and the top's two sign-off runs (99
   minutes at 6 jobs each, beside the own checks). The slice's sign-off runs and the own checks run
   beside these. The clean build was made in five starts (`runs/clean_signoff.rst`), so the time of
-  one start from an empty folder is that sum, not a measurement.
+  one start from an empty folder is that sum, not a measurement. No shorter flow has been tried:
+  any change to the top's stages changes the signed-off databases and needs the closure again. The
+  largest saving would come from routing only the changed nets in the repair stages, which was tried
+  once in the last repair stage and abandoned (see below).
 * In the clean build the slice's two whole sign-off runs at one job each, beside the top's flow,
   FAILED the `rtl` check alone (118 of 4,801 registers' next states differ from the RTL), while the
   check alone on the same files passed in under three minutes. The slice's configuration now sets
