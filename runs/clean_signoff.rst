@@ -184,9 +184,9 @@ Since the commit that added ``tests/stage_stamps.sh``, ``flow/scripts/stage.sh``
 the pinned thread count to the hash (``tests/stage_stamps.sh``, which fails 7 of its 15 checks on the
 earlier script); stamps of the earlier form are accepted once, when their inputs are unchanged, and
 written again. With it, ``STAGE_DRY_RUN=1 make gds-top final-views-slice`` reported every stage kept, on the
-release build and on the clean one, and the clean build's 30 stamps, written again in the current
-form, equal the release build's in that form but for the top's ``6_gds``, whose input, the slice's
-GDS, carries its date.
+release build and on the clean one. ``make gds-top final-views-slice`` then wrote every stamp of
+both builds again in the current form, running no stage, and of the 32 stamps that both hold, all
+are equal but the top's ``6_gds``, whose input, the slice's GDS, carries its date.
 
 The slice to GDS took 71 min 8 s from the empty folder, and its views 1 min 48 s. The top's stages
 from the second repair stage on ran beside the slice's two sign-off runs.
