@@ -8,8 +8,8 @@ Release 1.0 is commit 62ae919: the top of the flow of that commit and the slice 
 1606c28, whose netlist, placement and flow the later commits leave unchanged. Both levels have
 SIGNOFF PASS with the release bars in the func and the shift workload, every own check passes on
 the databases of that commit, and ``signoff/pending`` holds no sign-off check (only the project's
-own row for the time of ``make signoff``, with which the slice's func and shift runs and the top's
-func run with ``--release`` on the tree of 011a9b0 gave SIGNOFF PASS again, every figure as before). Later commits change records and
+own row for the time of ``make signoff``, with which all four runs with ``--release``, both levels in
+both workloads, gave SIGNOFF PASS again on the tree of 011a9b0, every figure as before). Later commits change records and
 documents, the sign-off script and how the Makefile runs its stages, with no stage's inputs
 changed. ``make signoff`` from a clean checkout rebuilt the same databases and ended with every
 step passed (see Rebuilding). What is still open is listed below; the main item is that a whole

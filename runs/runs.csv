@@ -75,3 +75,4 @@ clean_signoff,cqi_top,make signoff from a clean checkout: top sign-off runs func
 release_recheck,cqi_slice,release sign-off run func with the project's own pending row: SIGNOFF PASS (29 checks; figures equal to the release runs'),5.7,,6.8,,0,7700.6,61959,011a9b0
 release_recheck,cqi_top,release sign-off run func with the project's own pending row: SIGNOFF PASS (30 checks; figures equal to the release runs'),5.1,0.0,4.3,,0,5835.3,42826,011a9b0
 release_recheck,cqi_slice,release sign-off run shift with the project's own pending row: SIGNOFF PASS (29 checks; figures equal to the release runs'),5.7,,6.8,,0,7700.6,61959,011a9b0
+release_recheck,cqi_top,release sign-off run shift with the project's own pending row: SIGNOFF PASS (30 checks; figures equal to the release runs'),5.1,0.0,4.3,,0,5835.3,42826,011a9b0

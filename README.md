@@ -100,9 +100,9 @@ count. The wider slice makes the top about 847 um wide instead of the planned 51
 
 No sign-off check and no own check fails. `signoff/pending` holds one row of the project's own, for
 the time of `make signoff`; its key has no colon, so the sign-off command does not judge it, and the
-runs with `--release` on the tree of 011a9b0, which holds that row, gave SIGNOFF PASS (slice func
-and shift 29 checks each, top func 30 checks, every figure equal to the release runs'; the top's
-shift run is recorded in `runs/runs.csv`).
+runs with `--release` on the tree of 011a9b0, which holds that row, gave SIGNOFF PASS in both
+workloads at both levels (29 checks each for the slice, 30 for the top, every figure equal to the
+release runs', `runs/runs.csv`).
 Still open, or weaker than it looks:
 
 * `make signoff` takes about 11 hours on this machine, not the five hours asked. Its path is the
