@@ -272,6 +272,10 @@ sign-off command on both levels in both workloads and every own check. Its summa
    signoff-top-shift: SIGNOFF PASS cqi_top-shift: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
    signoff: every step passed
 
+The summary of that time judged a sign-off step by the exit status of ``signoff run``, which is 0
+on SIGNOFF OPEN and SIGNOFF PARTIAL too. ``scripts/run_signoff.sh`` now passes such a step only
+when its run ends SIGNOFF PASS. All four runs here ended so, and the result stands under either rule.
+
 The two slice runs went side by side at 7 jobs each, alone on the machine; the two top runs at 6
 jobs each, beside the own checks, which ran one after the other. Every figure in the four runs'
 reports equals that of the matching release run (the top's ``--release`` runs of 62ae919 and the

@@ -31,12 +31,26 @@ step() {
   local start=$SECONDS
   "$@" > "$log" 2>&1
   local status=$?
+
+  # Pass a sign-off run only on SIGNOFF PASS
+  # signoff run exits 0 on SIGNOFF OPEN and SIGNOFF PARTIAL too, which are not signed off.
+  local last=
+  if [ "$1" = signoff ]; then
+    last=$(grep "^SIGNOFF " "$log" | tail -n 1)
+    case $last in
+      "SIGNOFF PASS" | "SIGNOFF PASS "*) ;;
+      *) [ $status -ne 0 ] || status=1 ;;
+    esac
+    last="  ${last:-no SIGNOFF line}"
+  fi
+
   local verdict=pass
   if [ $status -ne 0 ]; then
     verdict=FAIL
     tail -n 5 "$log" | sed "s/^/   $name: /"
   fi
-  printf '%-4s  %-20s %6d s  %s\n' "$verdict" "$name" $((SECONDS - start)) "$log" > "$log_dir/$name.result"
+  printf '%-4s  %-20s %6d s  %s%s\n' "$verdict" "$name" $((SECONDS - start)) "$log" "$last" \
+    > "$log_dir/$name.result"
   echo "-- $name: $verdict ($((SECONDS - start)) s, $((SECONDS - begin)) s in all)"
 }
 
@@ -86,10 +100,6 @@ for name in "${order[@]}"; do
     echo "FAIL  $name: no result"
     failed=$((failed + 1))
   fi
-done
-for name in signoff-slice signoff-slice-shift signoff-top signoff-top-shift; do
-  verdict=$(grep -h "^SIGNOFF " "$log_dir/$name.log" 2>/dev/null | tail -n 1)
-  echo "$name: ${verdict:-no verdict}"
 done
 if [ $failed -ne 0 ]; then
   echo "signoff: $failed of ${#order[@]} steps failed"

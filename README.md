@@ -176,7 +176,7 @@ Still open, or weaker than it looks:
 | `make check-targets`, `make check-chains`, `make check-clock-tree` | the project's own target checks on the latest databases |
 | `make flat-timing`, `make shift-sim`, `make reset-xcheck` | flat timing of the block, the shift simulation through all 54 chains, and the four-state reset simulation |
 | `make power-libs` | the SRAM Liberty copies without power that the sign-off runs read |
-| `make signoff` | every level to GDS, the sign-off command on each level in both workloads, and every own check, with a summary of each step; the slice's runs go beside the top's flow and the top's runs beside the own checks (about 11 hours from an empty build folder, 2 h 17 min measured with only the sign-off runs and own checks left and `SLICE_JOBS=7`; `SIGNOFF_THREADS`, 12 by default, sets the threads of the stages that the Makefile does not pin, and `SLICE_JOBS` and `TOP_JOBS`, 1 and 6, the jobs of each sign-off run) |
+| `make signoff` | every level to GDS, the sign-off command on each level in both workloads, and every own check, with a summary of each step (a sign-off step passes only when its run ends SIGNOFF PASS, and the target fails on any failed step); the slice's runs go beside the top's flow and the top's runs beside the own checks (about 11 hours from an empty build folder, 2 h 17 min measured with only the sign-off runs and own checks left and `SLICE_JOBS=7`; `SIGNOFF_THREADS`, 12 by default, sets the threads of the stages that the Makefile does not pin, and `SLICE_JOBS` and `TOP_JOBS`, 1 and 6, the jobs of each sign-off run) |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
 | `make cases` | writes the test cases again from the reference model and checks them |
 
