@@ -253,20 +253,22 @@ edge, and the bus slave leaves reset on the same edge as its master, so it is an
 input with the bus budget.
 
 In shift the functional ports are quiet, and ``scan_clk0`` clocks their port registers through the
-top's muxes. They keep the same shares of the 5,000 ps period (3,250 ps for the link, 2,250 ps for
-the report and 2,500 ps for the bus), so that no path is left untimed. Bits ``6s`` to ``6s + 5`` of
+top's muxes. They keep the same shares of the 5,000 ps period (3,250 ps for the link, 2,250 ps for the
+report and 2,500 ps for the bus), so that no path is left untimed. Bits ``6s`` to ``6s + 5`` of
 ``scan_in`` and ``scan_out`` carry the chains of slice ``s`` and are timed against that slice's phase
-(``scan_clk0`` for slices 0 and 7, ``scan_clk1`` for 1 and 6, ``scan_clk2`` for 2 and 5,
-``scan_clk3`` for 3 and 4). Bits 48 to 53 carry the top's own chains on ``scan_clk0``. Their budget
-is 40% of the shift period (2,000 ps) in and out, and ``scan_enable`` and ``scan_mode`` take the same
-budget against ``scan_clk0``. Budgets count from the mean clock arrival at the top's registers, but
-``scan_clk1`` to ``scan_clk3`` reach no register of the top. The ports of slices 1 to 6 therefore count
-from the arrival at their slice's ``scan_clk`` pin. Counted from the ideal edge at the port, each of
-them would need the whole tree's latency (about 600 ps) as hold delay in the top, which the same
-paths then miss in func setup. In func and capture the chains stand still and the tester reads them
-only in shift, so the scan ports keep 10% of ``core_clk`` there. That budget only keeps the paths
-through them timed. ``scan_enable`` and ``scan_mode`` are held by case analysis in every sign-off mode,
-and their delays matter only in the flow.
+(``scan_clk0`` for slices 0 and 7, ``scan_clk1`` for 1 and 6, ``scan_clk2`` for 2 and 5, ``scan_clk3``
+for 3 and 4). Bits 48 to 53 carry the top's own chains on ``scan_clk0``. Their budget is 40% of the
+shift period (2,000 ps) in and out. ``scan_enable`` and ``scan_mode`` get 2% (100 ps) against
+``scan_clk0``, because they also reach the slices' scan flops on ``scan_clk1``, whose edge comes 1,250
+ps later. That budget only keeps their paths timed in the flow. What the block needs is the tester rule
+that both pins are static and change only while every clock is stopped. Budgets count from the mean
+clock arrival at the top's registers, but ``scan_clk1`` to ``scan_clk3`` reach no register of the top.
+The ports of slices 1 to 6 therefore count from the arrival at their slice's ``scan_clk`` pin. Counted
+from the ideal edge at the port, each of them would need the whole tree's latency (about 600 ps) as
+hold delay in the top, which the same paths then miss in func setup. In func and capture the chains
+stand still and the tester reads them only in shift, so the scan ports keep 10% of ``core_clk`` there.
+That budget only keeps the paths through them timed. ``scan_enable`` and ``scan_mode`` are held by case
+analysis in every sign-off mode, and their delays matter only in the flow.
 
 .. list-table:: Slice ports
    :header-rows: 1

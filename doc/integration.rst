@@ -71,9 +71,12 @@ the clock's arrival at the block's registers. The block takes the rest.
    * - ``ahb_*`` and ``fab_rst_n``
      - ``fab_clk``
      - 50% (1,250 ps)
-   * - ``scan_in``, ``scan_out``, ``scan_enable``, ``scan_mode`` in shift
+   * - ``scan_in``, ``scan_out`` in shift
      - the chain's phase
      - 40% (2,000 ps)
+   * - ``scan_enable``, ``scan_mode``
+     - none
+     - static, changed only while every clock is stopped
    * - ``core_rst_n``
      - none
      - asynchronous assertion, release within 943 ps of the pin
@@ -95,7 +98,9 @@ because the block returns six credits from its 14th edge on. The estimator must 
 half that a running job uses.
 
 The uplink control encoder takes reports on ``csi_valid`` and ``csi_ready``. It may stall for as long
-as it needs, but the next job cannot start until both beats of the report have been taken.
+as it needs, but the next job cannot start until both beats of the report have been taken. A report
+cut by ``core_rst_n`` is not completed, and the next beat is beat 0 of a new report, so ``core_rst_n``
+must also reset the encoder's beat count, as it clears the estimator's credit count.
 
 Software must load all 64 entries of ``MI_CURVE`` and of ``INVERSE_CURVE`` after power-up, before the
 first job. Neither table is cleared by a reset, and both can be changed only while no job runs. A

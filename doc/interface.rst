@@ -122,31 +122,35 @@ it holds a credit, and every beat costs one credit. The estimator holds six cred
 An estimate beat carries one 128-bit estimate word, so an RB pair takes four beats. A factor beat
 carries one 64-bit factor word in ``ce_data[63:0]`` and ignores ``ce_data[127:64]``, so an RB pair takes
 three beats. The word layouts are given in the specification. A beat with a pair above 17, or a factor
-beat with word 3, is dropped, and its credit is returned.
+beat with word 3, is dropped, and its credit is returned. A dropped beat writes nothing in either half,
+and leaves the buffer in its turn, even in a reserved cycle.
 
 Beats may arrive in any order, and a later beat to the same word overwrites an earlier one. Every job
 needs all seven beats of every RB pair in its half, loaded after the previous job on that half ended,
-because the sweep whitens the estimates in place. The estimator must not write the half that a running
-job uses. A beat into that half is written, and the
-job's report is then undefined.
+because the sweep whitens the estimates in place. A beat is loaded once its credit has returned, so
+``START`` must follow the last credit of its half. The estimator must not write the half that a running
+job uses. A beat into that half is written, and the job's report is then undefined.
 
 Latency
 ~~~~~~~
 
 The block returns a credit in the cycle after the beat leaves the 6-entry buffer. Without contention a
 beat taken at the pins at edge 1 leaves the buffer at edge 3, so ``ce_credit`` is high between edges 3
-and 4, and the beat is written into its store at edge 5, for estimate and factor beats alike. A beat waits in the buffer while its store cycle would be reserved for the datapath (interval
-cycles 0 to 3 while a job runs) or while an earlier beat waits. The buffer releases at most one beat
-per cycle, in arrival order.
+and 4, and the beat is written into its store at edge 5, for estimate and factor beats alike. A beat to
+be stored waits in the buffer while its store cycle would be reserved for the datapath (interval cycles
+0 to 3 while a job runs) or while an earlier beat waits. The buffer releases at most one beat per
+cycle, in arrival order.
 
 Credits after reset
 ~~~~~~~~~~~~~~~~~~~
 
 ``core_rst_n`` clears the estimator's credit count as well as the block (an integration requirement).
-After the release of ``core_rst_n`` the block raises ``ce_credit`` for six consecutive cycles. The first
-of them is no earlier than the 14th rising edge of ``core_clk`` after the release at the pin. The
-estimator must count credits from the 12th rising edge after that release at the latest. This leaves
-one cycle for the block's synchronizer and one for the estimator's.
+After the release of ``core_rst_n`` the block raises ``ce_credit`` for six consecutive cycles, from the
+14th rising edge of ``core_clk`` after the release at the pin, or from the 15th when the release meets
+an edge. This count holds in functional mode. In capture mode the reset synchronizers follow their
+pins, so the credits come two edges earlier. The estimator must count credits from the 12th rising edge
+after the release at the latest. This leaves one cycle for the block's synchronizer and one for the
+estimator's.
 
 CSI report
 ----------
@@ -211,7 +215,8 @@ OKAY response.
      - ``STATUS``
      - R, W1C
      - bus
-     - bit 0 ``BUSY``, bit 1 ``DONE`` (write 1 to clear), bit 2 ``CORE_READY``
+     - bit 0 ``BUSY``, bit 1 ``DONE`` (write 1 to clear), bit 2 ``CORE_READY``. ``START`` does not clear
+       ``DONE``. A write of 1 to ``DONE`` in the cycle in which ``DONE`` is set leaves it set
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
@@ -226,12 +231,13 @@ OKAY response.
      - ``PERF_RESULTS``
      - R
      - core
-     - results of ``u_slice_7`` in the last sweep
+     - results of ``u_slice_7`` in the sweep. Reads 0 after ``core_rst_n``, is cleared when a job
+       starts and counts during its sweep
    * - 0x024
      - ``PERF_SPAN``
      - R
      - core
-     - cycles from the first to the last of those results
+     - cycles from the first to the last of those results, cleared and counted like ``PERF_RESULTS``
    * - 0x028
      - ``SWEEP_TOTAL``
      - R
@@ -254,27 +260,35 @@ OKAY response.
      - inverse curve entry (bits 23:0). Bits 31:24 read as 0
 
 Undefined register bits read as 0. ``SWEEP_TOTAL`` and ``SUBBAND_TOTAL`` change with almost any word of
-the estimates and factors, so a test can check that every word reached its store. Each holds its
-value until the next job's read-out of its phase starts, shows a running sum during that read-out, and
-holds the final sum from the end of the read-out. Both are 0 after ``core_rst_n``. ``BUSY`` is set from the start of a job to its ``DONE``. It is
-copied from ``core_clk`` and can lag the job by up to three ``fab_clk`` cycles, so wait for ``DONE`` or
-the interrupt rather than for ``BUSY`` to fall.
+the estimates and factors, so a test can check that every word reached its store. Each holds its value
+until the next job's read-out of its phase starts, shows a running sum during that read-out, and holds
+the final sum from the end of the read-out. Both are 0 after ``core_rst_n``. ``BUSY`` is set while a
+job runs. It is copied from ``core_clk`` and can lag the job by up to three ``fab_clk`` cycles. It
+passes its own synchronizer, two stages against ``DONE``'s three and a register, so it can fall up to
+two ``fab_clk`` cycles before ``DONE`` is set, and a ``STATUS`` read at the end of a job can show both
+at 0. Wait for ``DONE`` or the interrupt rather than for ``BUSY`` to fall.
+
+``DONE`` and ``ahb_irq`` are set at the 4th rising edge of ``fab_clk`` after the ``core_clk`` edge that
+follows the taking of report beat 1, or at the 5th when that edge meets a ``fab_clk`` edge.
 
 Responses
 ~~~~~~~~~
 
-Registers on the bus side answer with zero wait states. A transfer to a core-side register holds
-``ahb_hreadyout`` low while ``core_bridge`` carries it to ``core_clk`` and back, which takes up to 12
-``fab_clk`` cycles. The write has taken effect on ``core_clk`` when the response ends.
+Registers on the bus side answer with zero wait states, and so do the ERRORs decided on the bus side
+(address, size, alignment and ``CORE_READY`` = 0), whose two ERROR cycles follow the address phase at
+once. A transfer to a core-side register holds ``ahb_hreadyout`` low while ``core_bridge`` carries it
+to ``core_clk`` and back. It takes up to 12 ``fab_clk`` cycles, counting every cycle with
+``ahb_hreadyout`` low, the first ERROR cycle included. The write has taken effect on ``core_clk`` when
+the response ends.
 
 A two-cycle ERROR response is given to:
 
 * any address not in the map, and any transfer with another size or an unaligned address;
 * a write of ``CONTROL`` with ``START`` set while a job runs (the running job is not disturbed);
 * a write of ``MI_CURVE`` or ``INVERSE_CURVE`` while a job runs (nothing is written);
-* any transfer to a core-side register while the core side is in reset (``CORE_READY`` = 0), and a
-  core-side transfer that is still in progress at the 4th ``fab_clk`` edge after ``core_rst_n`` is
-  asserted. One that completes earlier is answered OKAY.
+* a core-side transfer whose address phase sees ``CORE_READY`` = 0, and a core-side transfer that is
+  still in progress at the 4th ``fab_clk`` edge after ``core_rst_n`` is asserted. One that completes
+  earlier is answered OKAY.
 
 Writes of ``CONTROL`` with ``START`` clear, and reads of the core-side registers, are answered OKAY at
 any time outside core reset. Writes to read-only registers are ignored and answered OKAY. A read that
@@ -282,7 +296,8 @@ follows a write to the same register returns the written value.
 
 Because the bus is in order and a curve write completes only after it has been issued to all slices
 and to ``cqi_select``, a job that starts after an OKAY curve write always uses the new entry. A job
-never sees a curve change, because curve writes are refused while it runs.
+never sees a curve change, because curve writes are refused while it runs. A ``START`` or curve write
+that meets the end of a job is refused or taken. One issued after ``DONE`` is visible is taken.
 
 Resets
 ------
@@ -296,8 +311,10 @@ Resets
      - The job, the link buffer, the credits, the slices' control and the report are cleared. A running
        job ends without a report and without ``DONE``, and its half must be loaded again, because its
        sweep may have whitened part of it. Beats in flight are lost, and the estimator's
-       count is cleared with them. The SRAMs and the inverse curves keep their contents. The bus side
-       keeps running, and core-side transfers get ERROR until ``CORE_READY`` is 1 again.
+       count is cleared with them. The SRAMs and the inverse curves keep their contents. A report cut by
+       the reset is not completed. The bus side keeps running, and core-side transfers get ERROR until
+       ``CORE_READY`` is 1 again. A core-side write answered ERROR because of the reset may have taken
+       effect.
    * - ``fab_rst_n`` alone
      - ``IRQ_ENABLE`` and ``DONE`` are cleared and ``ahb_irq`` falls. A running job continues and sends
        its report, and its ``DONE`` is set only if it ends after the bus side has left reset. A bridge
@@ -307,10 +324,11 @@ Resets
 
 From the third ``core_clk`` edge after ``core_rst_n`` falls until its release, ``ce_credit`` and
 ``csi_valid`` are low and link beats are ignored, because the reset reaches the core through its
-synchronizer. While
-``fab_rst_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` and ``ahb_irq`` are low. A transfer in
-the first ``fab_clk`` cycle after the release of ``fab_rst_n`` is taken. The minimum lengths of both
-resets are given in the specification.
+synchronizer. ``CORE_READY`` is 1 again from the second ``fab_clk`` edge after the release of
+``core_rst_n``, or the third when the release meets an edge. The bus side resets synchronously, so from
+the first ``fab_clk`` edge at which ``fab_rst_n`` is low until its release, ``ahb_hreadyout`` is high
+and ``ahb_hresp`` and ``ahb_irq`` are low. A transfer in the first ``fab_clk`` cycle after the release
+of ``fab_rst_n`` is taken. The minimum lengths of both resets are given in the specification.
 
 Slice ports
 -----------

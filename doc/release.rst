@@ -93,6 +93,8 @@ Open items
   optimistic (27.1 ps on the path read, ``runs/top_polish.rst``). The flow's 32 ps margin and flat
   timing cover it in this block; a chip that times the block through these views inherits it.
 * Hold margins are thin: +4.3 ps at FF in shift at sign-off, +3.6 ps at FF in flat timing.
+* Setup, hold and flat-timing figures are estimates, because the SRAMs have a typical Liberty view
+  only, which both corners read with a 10% derate on the SRAMs' cell delays.
 * Hold buffers at the top are 9.97% of its cell area, 0.03 points under the limit.
 * Four mutants survive that no legal stimulus at the ports can observe; the shift simulation is no
   ATPG run.

@@ -425,8 +425,8 @@ Registers reset synchronously, because ASAP7 has no scan flip-flop with an async
        its copy on ``fab_clk`` (3 cycles) clears the bridge's bus side
    * - ``fab_rst_n``
      - 4 ``fab_clk`` cycles
-     - the bus side (1 cycle), and its copy on ``core_clk`` (3 ``core_clk`` cycles, well within one
-       ``fab_clk`` cycle)
+     - the bus side (1 cycle), and its copy on ``core_clk`` (3 ``core_clk`` cycles, 2,829 ps, a little
+       over one ``fab_clk`` cycle, so the 4 cycles of 10,000 ps cover both)
 
 What each reset clears and what the ports do meanwhile is given in the interface specification.
 

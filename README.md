@@ -73,9 +73,9 @@ test, named in its commit message.
 | SINR error of the formats, -6.7 to 30 dB | none stated | RMS 0.028 dB, worst 0.27 dB | `runs/model_sinr_error.rst` |
 | slice cells | planned 24,000, size bar 72,000 | 59,876 synthesized, 61,959 routed | 1606c28, `runs/slice_scan_routing.rst` |
 | top cells, own logic | planned 14,000, size bar 42,000 | 29,941 synthesized, 42,826 routed | flow of 62ae919, top release runs |
-| slice setup and hold, sign-off | 3 modes, SS with 5% OCV, hold also at FF | setup +5.7 ps, hold +6.8 ps; pass | slice sign-off runs on 9a1ab1a's RTL (slice of 1606c28) |
-| top setup and hold | the same | setup +5.1 ps (func and capture, SS); hold +4.3 ps (shift, FF), +6.9 ps (func, FF); pass (flow of 3b84612: setup -12.3 ps) | top release runs, func and shift, flow of 62ae919 |
-| flat timing of the block | closed in 3 modes, slow and fast | pass in every mode: func and capture setup +5.1 ps at SS, hold +25.3 ps at SS and +3.6 ps at FF; shift setup +165.1 ps, hold +14.7 ps at SS and +4.3 ps at FF; `ce_data[78]` into `u_slice_3` +6.7 ps (flow of aea9aed: -0.9 ps, fail); about 8 min side by side | `scripts/flat_timing.tcl`, one mode a session, side by side, flow of 62ae919 (`runs/top_slice_eco.rst`) |
+| slice setup and hold, sign-off | 3 modes, SS with 5% OCV, hold also at FF | setup +5.7 ps, hold +6.8 ps; pass, estimate (typical-only SRAM model) | slice sign-off runs on 9a1ab1a's RTL (slice of 1606c28) |
+| top setup and hold | the same | setup +5.1 ps (func and capture, SS); hold +4.3 ps (shift, FF), +6.9 ps (func, FF); pass, estimate (typical-only SRAM model) (flow of 3b84612: setup -12.3 ps) | top release runs, func and shift, flow of 62ae919 |
+| flat timing of the block | closed in 3 modes, slow and fast | pass in every mode, estimate (typical-only SRAM model): func and capture setup +5.1 ps at SS, hold +25.3 ps at SS and +3.6 ps at FF; shift setup +165.1 ps, hold +14.7 ps at SS and +4.3 ps at FF; `ce_data[78]` into `u_slice_3` +6.7 ps (flow of aea9aed: -0.9 ps, fail); about 8 min side by side | `scripts/flat_timing.tcl`, one mode a session, side by side, flow of 62ae919 (`runs/top_slice_eco.rst`) |
 | slice DRC, LVS, electrical, clocks | clean | pass (DRC on 40 of 200 windows) | slice sign-off runs, 1606c28 |
 | top routing | clean | 0 markers: routing stage after seven iterations (1 h 11 min 53 s on 7 threads), each later stage's full reroute at 12 threads (ECO 41 min 11 s, second repair 31 min 48 s, last repairs 35 min 52 s, 37 min 4 s and 39 min 48 s); the last ECO keeps every wire (43,121 wired nets before and after) and carries the router's report over; routing, LVS and DRC pass in both release runs | `runs/top_stitch_eco.rst`, `runs/top_mend.rst`, `runs/top_touch.rst`, `runs/top_polish.rst`, `runs/top_slice_eco.rst`, release runs of 62ae919 |
 | slice outline | 53% utilization, about 2:1 | 195.7 x 92.1 um (18,017.7 um2), 53.0%, aspect 2.13 | `scripts/check_outline.tcl`, 2_floorplan of 1606c28 |
@@ -90,6 +90,10 @@ test, named in its commit message.
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (top); pass on the slice | `make test`, slice sign-off runs |
 | coverage | 90% of lines and branches | 99.56% lines, 99.01% branches | top coverage in `make test` |
 | four-state reset simulation | no unknown control output after reset | pass, and fails on a lost reset | `make reset-xcheck` |
+
+The setup, hold and flat-timing figures are estimates. The SRAMs have a typical Liberty view only,
+which the slow and the fast corner both read with a 10% derate on the SRAMs' cell delays, so every
+path through an SRAM is timed on that estimate.
 
 Both levels are over the cell counts that the plan expected, the slice by about 2.5 times. One MAC
 column is the allowed setting nearest the plan (`runs/mac_columns_sizing.rst`). The extra cells are in
