@@ -41,9 +41,9 @@ signoff` itself, fixed in commits d8f7043 and 8999ea4, and the slice's `rtl` che
 its loaded whole runs until the slice's configuration allowed longer time-outs (commit 8b72c3e).
 It was made in five starts, each keeping the stages already built; one whole run takes about 11
 hours on this machine, over the five hours asked, which stays open below and in `signoff/pending`. Each figure names the commit and run that produced it.
-`make test`, the command that CI runs, passed 10 of 10 checks on the tree of commit 0255071
-(`.ci/run` in a fresh worktree, with an empty build folder and an empty HOME, 29 min 43 s, beside a
-sign-off run), and 9 of 9 before the stage-stamp cases were added, on the trees of 62ae919, 8999ea4
+`make test`, the command that CI runs, passed 10 of 10 checks on the tree of commit a9627cd
+(`.ci/run` in a fresh worktree, with an empty build folder and an empty HOME, 25 min 23 s, alone on
+the machine) and on that of 0255071 (29 min 43 s, beside a sign-off run), and 9 of 9 before the stage-stamp cases were added, on the trees of 62ae919, 8999ea4
 and ac770d2. Later commits than 62ae919 change records, documents, the sign-off script, how the
 Makefile runs its stages and hashes them (thread counts, a guard, a default, stamps that leave SPEF
 dates out and count pinned threads) and the slice's sign-off time-outs (`patience = 4`); no stage's
