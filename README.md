@@ -165,6 +165,9 @@ Still open, or weaker than it looks:
   in func at SS, top of the flow of 62ae919).
 * The sign-off's routing note says that nets with a non-default rule are held to the LEF's spacing,
   not to the rule's.
+* The interface specification's bounds on `BUSY` against `DONE` (up to two `fab_clk` cycles) and on
+  the edge that sets `DONE` and `ahb_irq` were taken from reading `ahb_regs` and `job_control`. No
+  testbench case measures them.
 
 ## Using the repository
 
